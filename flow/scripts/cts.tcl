@@ -86,6 +86,66 @@ if {[info exists ::detached_clock_pins]} {
     }
 }
 
+# ==================================================================
+# Far sinks of a leaf
+# ==================================================================
+
+# The tree builder's clusters can join a few registers to a leaf
+# buffer far from them: in run tile-4 five corner-turn station flops
+# sat 64 to 69 um from their leaf buffer, with 16 others within
+# 27 um, and their clock edges reached 72 ps at TT against the 60 ps
+# limit, from the wire alone. Flip-flops (not clock gates, blocks or
+# macros) beyond CTS_LEAF_REACH um of their leaf buffer move to a
+# buffer of the same kind beside them, driven from the leaf buffer's
+# own input net, so they stay at the leaf's depth in the tree.
+if {[info exists ::env(CTS_LEAF_REACH)] && $::env(CTS_LEAF_REACH) ne ""} {
+    set reach [ord::microns_to_dbu $::env(CTS_LEAF_REACH)]
+    set leaf_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_* [$net getName]]} {
+            lappend leaf_nets $net
+        }
+    }
+    foreach net $leaf_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {![regexp {^BUF} [$master getName]]} continue
+        lassign [$driver getAvgXY] found dx dy
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach} {
+                lappend far $iterm
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {![llength $far]} continue
+        set base [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+        set buffer [odb::dbInst_create $block $master "${base}_far"]
+        set far_net [odb::dbNet_create $block "${base}_far"]
+        $far_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+        [$buffer findITerm Y] connect $far_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        set n [llength $far]
+        $buffer setLocation [expr {int($sum_x / $n)}] [expr {int($sum_y / $n)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: %d registers of %s beyond %s um on their own %s" $n [$net getName] \
+            $::env(CTS_LEAF_REACH) [$master getName]]
+    }
+}
+
 global_connect
 
 # ==================================================================
@@ -99,6 +159,16 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Hold repair may take the platform's delay cells (HOLD_DELAY_CELLS),
+# which the platform's list of unused cells bars along with the
+# weak xp cells. At the fast corner HB4xp67 gives about 37 ps in
+# 0.10 um2 against BUFx2's 15 ps in 0.07 um2, and BUFx2 hold
+# buffers had taken 3.6% of the partition's core (run part-7).
+# They are freed for this repair only; later stages read the list
+# again.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -60,10 +60,16 @@ export PLACE_DENSITY    = 0.62
 
 export MACRO_CLOCK_PINS = fakeram7_128x64/clk
 
-# Fast-corner hold is repaired to 20 ps. Sign-off reads the routed
-# block a few ps worse than the flow does, and flat timing at the
-# tile reads hold inside the block 4 to 6 ps worse again.
-export HOLD_SLACK_MARGIN = 20
+# Fast-corner hold is repaired to 15 ps. Sign-off read the routed
+# block 7 ps under the flow's margin (+12.8 ps at 20, run part-7),
+# and flat timing at the tile reads hold inside the block 4 to 6 ps
+# worse again. Hold buffers are the platform's delay cells where they
+# serve (flow/scripts/cts.tcl): at 20 ps with BUFx2 only, 7,955 of
+# them took 3.6% of the core and utilization ended at 54.9% (run
+# part-7); at 15 ps the tree step inserted 1,122 HB4xp67, +3.7% of
+# design area against +6.8%.
+export HOLD_SLACK_MARGIN = 15
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
 # ==================================================================
 # Routing

@@ -77,6 +77,27 @@ export PLACE_DENSITY    = 0.62
 
 export MACRO_CLOCK_PINS = fakeregfile_128x64/wclk fakeregfile_128x64/rclk
 
+# Flip-flops over 45 um from their leaf buffer get a leaf of their
+# own (flow/scripts/cts.tcl). In run tile-4 the register tree's
+# leaves held their flops within 27 um but for five corner-turn
+# station flops 64 to 69 um away, which missed the clock slew limit.
+export CTS_LEAF_REACH   = 45
+
+# Fast-corner hold is repaired to 15 ps with the platform's delay
+# cells, as in the partition. At 10 ps with BUFx2 (run tile-4) the
+# tile's own sign-off read +2.0 ps and flat timing -0.2 ps at FF on a
+# port into u_part3; the partition's own margin is now 5 ps smaller,
+# so its inputs ask that much more of the tile. At 20 ps with BUFx2
+# alone the tree step ran out of buffers (RSZ-0060).
+export HOLD_SLACK_MARGIN = 15
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
+
+# Slew is repaired with 30% to spare. At 20% eleven drivers of long
+# band nets ended over the 0.32 ns limit after routing (run tile-4,
+# up to 0.323 ns after the threshold swap, a BUFx2 driving 195 um to
+# u_part3), 26% over what the placement estimate had allowed.
+export SLEW_MARGIN      = 30
+
 # ==================================================================
 # Routing
 # ==================================================================
