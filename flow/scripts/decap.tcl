@@ -6,6 +6,13 @@
 # can break spacing to the wires. Fill cells take the rest after it.
 set block [ord::get_db_block]
 
+# Detailed routing runs on ROUTE_THREADS threads (flow/common.mk), the
+# stages before it on the flow's four. The router's result depends on
+# its thread count only through this one pinned figure.
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+}
+
 # ==================================================================
 # Free row area
 # ==================================================================
