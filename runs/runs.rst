@@ -22,6 +22,7 @@ flat-2  both levels, flat       flat timing      +84.6   0    -0.7     --       
 tile-3  xcor_tile, new M5       detailed route   --      --   --       0         187     --
 tile-4  xcor_tile, M7 straps    sign-off (OPEN)  +97.7   0    +2.0     0         1,924   71,163
 flat-3  both levels, flat       flat timing      +78.4   0    -0.2     --        --      --
+part-8  xcor_part, delay cells  sign-off (PASS)  +6.9    0    +2.2     0         0       8,809
 ======  ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -47,6 +48,8 @@ frame-start driver per partition, then a threshold swap for slew, judged whole
 by sign-off; and run flat-3, flat timing across it and the partition of run
 part-7 (hold at flat-3 is at FF, where it misses; at SS it is +13.0 ps). The
 DRC figure of tile-4 counts the M4.W.3 markers that sign-off cannot judge
-inside the partition (a ``tool:`` row). The tile's area
+inside the partition (a ``tool:`` row). ``hold_cells.rst`` records run part-8, the partition built again from nothing
+with hold repaired by the platform's delay cells at a 15 ps margin, which
+meets the 54% utilization target (53.3%). The tile's area
 is the design area that the flow reports, partitions included. The tile's placement figure of r01 was taken against the
 86.4 x 216 um partition, before the tile's own clock tree.

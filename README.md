@@ -22,16 +22,18 @@ is the empty square at the north-east corner.
 
 ## Status
 
-Not signed off. `xcor_part` passes `signoff` (SIGNOFF PASS, run part-7).
+Not signed off. `xcor_part` passes `signoff` (SIGNOFF PASS, run part-8, which
+meets the 54% utilization target at 53.3%).
 `xcor_tile` (run tile-4) reads `SIGNOFF OPEN xcor_tile (not signed off): 27
 passed; open: drc, clocks, electrical`. The three open checks stand in
 `signoff/pending`: one slew 3 ps over its limit, five clock pins over the
 clock slew limit at TT, and one DRC rule that sign-off cannot judge inside a
 hardened partition (a `tool:` row, with an own check standing in). The
 figures below come from the runs named in `runs/runs.rst`: the partition's
-from commit `5ef3b54`, the tile's from commit `8388c12` (its flow scripts; the
+from commit `4c55a89` (run part-8), the tile's from commit `8388c12` (its flow scripts; the
 RTL is the same), judged again at commit `67d103d` with the pending
-list brought up to date.
+list brought up to date. Run tile-4 was built and judged against the views of run part-7;
+the tile against run part-8's views (run tile-5) has not been judged yet.
 
 RTL freeze: the RTL is frozen at commit `5ef3b54`. Later changes to the design
 go through the ECO flow. The outline joins the limits once the routed
@@ -49,9 +51,6 @@ on the routed databases, with their misses listed below.
 
 Open, each with its figure in `signoff/pending`:
 
-- Partition utilization 54.9% on the routed database against 54%. At run
-  part-7's area, 86.4 x 198.72 um gives 53.7%; the tile keeps its outline with
-  a band 4.32 um lower. Not yet built.
 - Tile electrical: `place2306/Y` (a BUFx2 into a partition's `cfg_threshold`
   pin) at 0.323 ns against 0.32 ns at SS, after `make vt-swap-tile` gave it and
   nine others the SLVT flavour. A larger buffer needs new routing.
@@ -76,13 +75,13 @@ rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +38.4 ps setup, +12.8 ps hold; tile +97.7 ps setup, +2.0 ps hold; flat +78.4 ps setup, +13.0 ps hold at SS, -0.2 ps hold at FF | part-7, tile-4, flat-3 |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +6.9 ps setup, +2.2 ps hold (FF); tile +97.7 ps setup, +2.0 ps hold; flat +78.4 ps setup, +13.0 ps hold at SS, -0.2 ps hold at FF | part-8, tile-4, flat-3 |
 | Fabric clock | 2.0 ns | met; the tile's worst setup slack over both clocks is +97.7 ps | tile-4 |
 | Samples per cycle without stall | 16 | 16.00 | bench `workload` |
-| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile passes | part-7, CI |
-| Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile passes | part-7, CI |
+| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile passes | part-8, CI |
+| Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile passes | part-8, CI |
 | SLVT share of cells | at most 25% | 16.9% partition, 17.9% tile, routed | tile-4 |
-| Partition utilization, routed | 54% | 54.9% | part-7 |
+| Partition utilization, routed | 54% | 53.3% | part-8 |
 | Channels between partitions | at most 12 um | 10.08 um | tile-4 |
 | Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-4 |
 | Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-4 |
@@ -90,7 +89,7 @@ rest on the SRAMs' typical-only views are estimates.
 | Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-4 |
 | Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-4 |
 | Partition budgets in flat timing | met | 64 of 64 met | flat-3 |
-| Partition cells (planned 54,000) | at most 81,000 | 45,757 logic cells, 56,011 placed | part-7 |
+| Partition cells (planned 54,000) | at most 81,000 | 45,753 logic cells, 50,968 placed | part-8 |
 
 ## Using the repository
 
