@@ -128,8 +128,11 @@ if {[info exists ::env(CTS_LEAF_REACH)] && $::env(CTS_LEAF_REACH) ne ""} {
             }
         }
         if {![llength $far]} continue
+        # The buffer's name differs from its net's: a parasitics file
+        # names both in one map, and readers take NAME:N for a pin of an
+        # instance NAME when there is one (run tile-5).
         set base [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
-        set buffer [odb::dbInst_create $block $master "${base}_far"]
+        set buffer [odb::dbInst_create $block $master "${base}_far_buffer"]
         set far_net [odb::dbNet_create $block "${base}_far"]
         $far_net setSigType CLOCK
         [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]

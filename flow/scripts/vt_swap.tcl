@@ -99,6 +99,22 @@ dict for {pin_name figures} [slew_violators] {
 }
 puts "vt_swap: $swapped cells swapped, $left pins still over their limit"
 
+# An instance named as a net takes a name of its own. A parasitics
+# file names both in one map, and readers take NAME:N for a pin of an
+# instance NAME when there is one, which broke two clock nets of run
+# tile-5 (the sibling leaf buffers that flow/scripts/cts.tcl named as
+# their nets before it gave them the suffix _buffer).
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL" && [$block findInst ${name}_buffer] eq "NULL"} {
+        $inst rename ${name}_buffer
+        puts "vt_swap: instance $name renamed ${name}_buffer"
+        incr renamed
+    }
+}
+puts "vt_swap: $renamed instances renamed"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "vt_swap: written $::env(RESULTS_DIR)/6_1_fill.odb"
