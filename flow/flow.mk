@@ -135,6 +135,7 @@ signoff:
 	$(MAKE) abstract-part
 	$(MAKE) route-tile
 	$(MAKE) vt-swap-tile
+	$(MAKE) eco-tile
 	$(MAKE) signoff-run
 
 signoff-run:

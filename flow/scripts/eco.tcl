@@ -124,6 +124,36 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
     }
 }
 
+# ECO_HOLD_PINS lists load pins, each with a delay cell, where
+# sign-off reads hold short and the flow's own timing does not: the
+# cell goes in front of the pin alone, on the net's other side of the
+# driver, and nothing else is repaired. Each entry's reason stands
+# where the list is set.
+if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
+    set n 0
+    foreach {pin_name master} $::env(ECO_HOLD_PINS) {
+        set pin [get_pins $pin_name]
+        if {$pin eq ""} {
+            error "eco: no pin $pin_name"
+        }
+        set name eco_hold_$n
+        unset_dont_use [get_lib_cells */$master]
+        set known [dict create]
+        foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+        insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $name -net_name ${name}_net
+        set added {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $known [$inst getName]]} { lappend added [$inst getName] }
+        }
+        if {[llength $added] != 1} {
+            error "eco: [llength $added] cells in front of $pin_name, one expected"
+        }
+        lappend changed [lindex $added 0]
+        puts "eco: $master [lindex $added 0] in front of $pin_name"
+        incr n
+    }
+}
+
 if {![llength $changed]} {
     puts "eco: nothing to change"
 }
