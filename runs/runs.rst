@@ -23,6 +23,8 @@ tile-3  xcor_tile, new M5       detailed route   --      --   --       0        
 tile-4  xcor_tile, M7 straps    sign-off (OPEN)  +97.7   0    +2.0     0         1,924   71,163
 flat-3  both levels, flat       flat timing      +78.4   0    -0.2     --        --      --
 part-8  xcor_part, delay cells  sign-off (PASS)  +6.9    0    +2.2     0         0       8,809
+tile-5  xcor_tile, part-8       sign-off (FAIL)  +100.0  0    -4.0     0         1,924   71,132
+flat-4  both levels, flat       flat timing      +39.8   0    -4.0     --        --      --
 ======  ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -50,6 +52,8 @@ part-7 (hold at flat-3 is at FF, where it misses; at SS it is +13.0 ps). The
 DRC figure of tile-4 counts the M4.W.3 markers that sign-off cannot judge
 inside the partition (a ``tool:`` row). ``hold_cells.rst`` records run part-8, the partition built again from nothing
 with hold repaired by the platform's delay cells at a 15 ps margin, which
-meets the 54% utilization target (53.3%). The tile's area
+meets the 54% utilization target (53.3%), and run tile-5, the tile built
+against it, which closes tile-4's clock slew and slew misses but misses hold
+at FF by 4.0 ps on one register-file input, and run flat-4 across both. The tile's area
 is the design area that the flow reports, partitions included. The tile's placement figure of r01 was taken against the
 86.4 x 216 um partition, before the tile's own clock tree.

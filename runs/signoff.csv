@@ -13,16 +13,16 @@ xcor_part,synth_cells,49582
 xcor_part,timed_endpoints,30930
 xcor_part,wire_length_um,200130
 xcor_tile,bench_samples_per_cycle,16
-xcor_tile,cell_area_um2,2821.07
+xcor_tile,cell_area_um2,2790.47
 xcor_tile,core_area_um2,107990
 xcor_tile,die_area_um2,108471
 xcor_tile,excepted_endpoints,762
 xcor_tile,exceptions,14
-xcor_tile,hold_slack_ns,0.001996
+xcor_tile,hold_slack_ns,-0.003982
 xcor_tile,max_delays_ns,0.909
 xcor_tile,period_ns,0.909
-xcor_tile,power_mw,233.148
-xcor_tile,setup_slack_ns,0.097734
+xcor_tile,power_mw,231.232
+xcor_tile,setup_slack_ns,0.100007
 xcor_tile,synth_cells,14323
 xcor_tile,timed_endpoints,14851
-xcor_tile,wire_length_um,183406
+xcor_tile,wire_length_um,184828

@@ -13,7 +13,7 @@ AHB-Lite slave on a 500 MHz fabric clock.
 
 ![Routed tile](runs/xcor_tile_routed.png)
 
-The routed tile (389.664 x 278.37 um, run tile-4), drawn from its GDS by
+The routed tile (389.664 x 278.37 um, run tile-5), drawn from its GDS by
 `flow/scripts/layout_png.py` with the top level's own wires only: M2 grey, M3
 green, M4 orange, M6 red, M7 purple (the north-south M7 supply straps every
 2.7 um dominate the picture). The four partitions stand along the south edge,
@@ -23,49 +23,54 @@ is the empty square at the north-east corner.
 ## Status
 
 Not signed off. `xcor_part` passes `signoff` (SIGNOFF PASS, run part-8, which
-meets the 54% utilization target at 53.3%).
-`xcor_tile` (run tile-4) reads `SIGNOFF OPEN xcor_tile (not signed off): 27
-passed; open: drc, clocks, electrical`. The three open checks stand in
-`signoff/pending`: one slew 3 ps over its limit, five clock pins over the
-clock slew limit at TT, and one DRC rule that sign-off cannot judge inside a
-hardened partition (a `tool:` row, with an own check standing in). The
-figures below come from the runs named in `runs/runs.rst`: the partition's
-from commit `4c55a89` (run part-8), the tile's from commit `8388c12` (its flow scripts; the
-RTL is the same), judged again at commit `67d103d` with the pending
-list brought up to date. Run tile-4 was built and judged against the views of run part-7;
-the tile against run part-8's views (run tile-5) has not been judged yet.
+meets the 54% utilization target at 53.3%). `xcor_tile` (run tile-5, built
+against run part-8's views) reads `SIGNOFF FAIL xcor_tile (not signed off): 28 passed; failed: slack;
+open: drc`: its one hold miss at FF was not yet on the pending list when the
+run started, and now is. Clock slew and slew,
+the two misses of run tile-4, now pass. What stays open is in
+`signoff/pending` and below. The figures come from the runs named in
+`runs/runs.rst`, made from an empty build folder at commit `4c55a89` (run
+part-8, and run tile-5 with the rename of commit `b1c4a70`); the RTL is that
+of the freeze.
 
 RTL freeze: the RTL is frozen at commit `5ef3b54`. Later changes to the design
-go through the ECO flow. The outline joins the limits once the routed
-utilization meets 54% (see below).
+go through the ECO flow. The routed partition meets the 54% utilization
+target at its 86.4 x 194.4 um outline (53.3%, run part-8), inside the tile's
+389.664 x 278.37 um: these outlines are put forward to join the limits.
 
 Closed: the specification and review table, the full-size RTL (`LAGS` = 16),
 the bit-exact reference model, the self-checking bench (nine runs, every image
 word matched the model, 16.00 samples per cycle), coverage and mutants at both
-levels in CI, both levels routed to GDS, the partition's whole sign-off, the
-tile's IR drop (2.42%), hold, LVS and every DRC rule that sign-off can judge,
-flat timing at SS across both levels (64 of 64 port budgets met), the IR sum
-(2.83%), and the project's own checks (floorplan, corner turn, flags, scan
-shift through every chain, four-state, SLVT, pin order, bank pads), each run
-on the routed databases, with their misses listed below.
+levels in CI, both levels routed to GDS, the partition's whole sign-off and
+utilization, the tile's clock slew, slew and load, IR drop, setup, LVS and
+every DRC rule that sign-off can judge, the IR sum (2.81%), and the project's own checks on the routed databases
+(floorplan, corner turn, flags, scan shift through every chain, four-state,
+SLVT, pin order, IR sum).
 
 Open, each with its figure in `signoff/pending`:
 
-- Tile electrical: `place2306/Y` (a BUFx2 into a partition's `cfg_threshold`
-  pin) at 0.323 ns against 0.32 ns at SS, after `make vt-swap-tile` gave it and
-  nine others the SLVT flavour. A larger buffer needs new routing.
-- Tile clock slew: 72.0 ps at TT against 60 ps on five corner-turn station
-  flops at the far end of one leaf (the leaf's wire, not its driver).
-- Tile DRC, M4.W.3 (`tool:`): 1,924 markers, every one on a V4 pad over a bank
-  supply pin inside u_part3. Sign-off draws the banks as their LEF pins in the
-  partition's own run but not inside the partition's GDS at the tile, where
-  each pad stands alone. `make own-bank-pads` (`scripts/bank_pad_markers.py`)
-  stands in: 1,924 of 1,924 markers lie on a bank supply pin.
-- Flat timing: hold -0.2 ps at FF (both modes) from `adc3_data[9]` into
-  u_part3, whose registers are clocked 21 ps after the other partitions' at FF.
-- The rerouting post-route ECO (`make eco-tile`) gets past the router's
-  DRT-1231 stop now, but did not converge in reasonable time on a copy of run
-  tile-2; it is not part of `make signoff`.
+- Tile hold at FF: -4.0 ps on one endpoint in both modes, write data bit 60
+  into the register file of `u_dump_ram2`, whose clock arrives 86 ps after
+  the launching register's; the flow's own timing had it met. `make eco-tile`
+  (now part of `make signoff`) puts a delay cell in front of that pin; it was
+  inserted on a copy of run tile-5, but its routing was stopped unfinished, so
+  the fix is not yet judged.
+- Tile DRC, M4.W.3 (`tool:`, tried again in run tile-5 with the same
+  result): 1,924 markers, every one on a V4 pad over a bank supply pin inside
+  u_part3. Sign-off draws the banks as their LEF pins in the partition's own
+  run but not inside the partition's GDS at the tile, where each pad stands
+  alone. `make own-bank-pads` (`scripts/bank_pad_markers.py`) stands in:
+  1,924 of 1,924 markers lie on a bank supply pin (run tile-5).
+- Flat timing (run flat-4, before the ECO): 10 of 64 partition port budgets
+  broken, up to 407.4 ps against the 364 ps inside share, on partition inputs
+  whose hold repair took the platform's delay cells (run flat-3, with plain
+  hold buffers, met all 64); hold -4.0 ps at FF (the tile's miss above), -1.3
+  ps at SS at `u_int_timing/strobe_q`, and -1.6 ps at FF from `scan_in[2]`
+  into u_part0. The budgets need the partition's hold repair kept off its
+  boundary inputs and a new partition run.
+- The partition's margins are thin after the delay cells: setup +6.9 ps (an
+  input with two delay cells) and hold +2.2 ps at FF (an ADC input), against
+  +38.4 and +12.8 ps in run part-7.
 
 ## Targets and results
 
@@ -75,20 +80,20 @@ rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +6.9 ps setup, +2.2 ps hold (FF); tile +97.7 ps setup, +2.0 ps hold; flat +78.4 ps setup, +13.0 ps hold at SS, -0.2 ps hold at FF | part-8, tile-4, flat-3 |
-| Fabric clock | 2.0 ns | met; the tile's worst setup slack over both clocks is +97.7 ps | tile-4 |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +6.9 ps setup, +2.2 ps hold (FF); tile +100.0 ps setup, +17.8 ps hold at SS, -4.0 ps hold at FF; flat +39.8 ps setup, -1.3 ps hold at SS, -4.0 ps hold at FF | part-8, tile-5, flat-4 |
+| Fabric clock | 2.0 ns | met; the tile's worst setup slack over both clocks is +100.0 ps | tile-5 |
 | Samples per cycle without stall | 16 | 16.00 | bench `workload` |
 | Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile passes | part-8, CI |
 | Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile passes | part-8, CI |
-| SLVT share of cells | at most 25% | 16.9% partition, 17.9% tile, routed | tile-4 |
+| SLVT share of cells | at most 25% | 16.6% partition, 19.4% tile, routed | part-8, tile-5 |
 | Partition utilization, routed | 54% | 53.3% | part-8 |
-| Channels between partitions | at most 12 um | 10.08 um | tile-4 |
-| Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-4 |
-| Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-4 |
-| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.42%, 2.83% (VDD); 0.39%, 2.39%, 2.78% (VSS) | part-7, tile-4 |
-| Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-4 |
-| Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-4 |
-| Partition budgets in flat timing | met | 64 of 64 met | flat-3 |
+| Channels between partitions | at most 12 um | 10.08 um | tile-5 |
+| Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-5 |
+| Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-5 |
+| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-8, tile-5 |
+| Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-5 |
+| Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-5 |
+| Partition budgets in flat timing | met | 54 of 64 met (10 partition inputs up to 407.4 ps against 364) | flat-4 |
 | Partition cells (planned 54,000) | at most 81,000 | 45,753 logic cells, 50,968 placed | part-8 |
 
 ## Using the repository
@@ -127,5 +132,6 @@ own check.
 
 The open work is listed under Status, and every miss stands in
 `signoff/pending` with its figure. `make signoff` runs the threshold-swap
-stage (`make vt-swap-tile`) after routing the tile; the rerouting ECO
-(`make eco-tile`) is not part of it.
+stage (`make vt-swap-tile`) and the listed-pin hold ECO (`make eco-tile`)
+after routing the tile; the ECO's routing makes a full router pass over the
+tile and has not yet finished in a judged run.
