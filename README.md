@@ -23,8 +23,9 @@ is the empty square at the north-east corner.
 ## Status
 
 Not signed off. `xcor_part` passes `signoff` (SIGNOFF PASS, run part-8, which
-meets the 54% utilization target at 53.3%). `xcor_tile` (run tile-5, built
-against run part-8's views) reads `SIGNOFF FAIL xcor_tile (not signed off): 28 passed; failed: slack;
+meets the 54% utilization target at 53.3%). `xcor_tile` (run tile-5, clock tree
+and routing against run part-8's routed views, placement against its
+clock-tree views) reads `SIGNOFF FAIL xcor_tile (not signed off): 28 passed; failed: slack;
 open: drc`: its one hold miss at FF was not yet on the pending list when the
 run started, and now is. Clock slew and slew,
 the two misses of run tile-4, now pass. What stays open is in
