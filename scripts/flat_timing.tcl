@@ -340,6 +340,61 @@ if {$corner eq "SS"} {
 }
 
 # ==================================================================
+# Hold budgets
+# ==================================================================
+
+# The partition's constraints give each registered input a least
+# outside delay (set_input_delay -min), its hold budget, counted from
+# its own mean clock arrival. Here the earliest arrival of either edge
+# at the first cell inside, less the partition's mean clock arrival,
+# must be at least that budget. FLAT_HOLD_BUDGET_PS gives the budgets
+# as port group and ps pairs, the first match binding. The ADC lane
+# and the scan inputs keep no budget and are only listed.
+set hold_budget_ps [setting FLAT_HOLD_BUDGET_PS \
+    {ct_in 15 sk_flag 25 cfg_threshold 25 sk_flag_valid 40 dump_req 40 ctl_* 60 rst_n 90}]
+set table [open $out/hold_budget.tsv w]
+puts $table "partition\tport\tcell_pin\tedge\toutside_min_ps\tbudget_ps"
+array unset earliest
+set unbudgeted {}
+foreach entry $boundary {
+    lassign $entry partition port kind inner
+    if {$kind eq "driver"} continue
+    regsub {\[\d+\]$} $port {} group
+    set limit ""
+    foreach {pattern value} $hold_budget_ps {
+        if {[string match $pattern $group]} { set limit $value; break }
+    }
+    if {$limit eq ""} {
+        lappend unbudgeted $group
+        continue
+    }
+    set vertex [lindex [$inner vertices] end]
+    set key $partition/$group
+    if {![info exists earliest($key)]} { set earliest($key) {} }
+    foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+        if {$path eq "NULL"} continue
+        set outside [expr {[ps [$path arrival]] - $mean($partition)}]
+        puts $table [format "%s\t%s\t%s\t%s\t%.1f\t%.0f" $partition $port [get_full_name $inner] $edge $outside $limit]
+        if {![llength $earliest($key)] || $outside < [lindex $earliest($key) 0]} {
+            set earliest($key) [list $outside $limit $port]
+        }
+    }
+}
+close $table
+foreach key [lsort [array names earliest]] {
+    if {![llength $earliest($key)]} {
+        item hold_budget/$key 0 "no arrival at any cell inside" "hold budget not measured at $key"
+        continue
+    }
+    lassign $earliest($key) outside limit port
+    item hold_budget/$key [expr {$outside >= $limit}] \
+        [format "earliest %.1f ps at %s, budget %.0f ps" $outside $port $limit] \
+        "hold budget broken at [file dirname $key]/$port"
+}
+puts [format "%-40s%s" "" "no hold budget: [lsort -unique $unbudgeted]"]
+
+# ==================================================================
 # Worst boundary paths
 # ==================================================================
 

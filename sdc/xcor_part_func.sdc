@@ -63,11 +63,24 @@ set boundary_inputs [get_ports {rst_n ct_in* ctl_* cfg_threshold* sk_flag* dump_
 set boundary_outputs [get_ports {ct_out* sk_sum* dump_data* dump_valid scan_out*}]
 
 set_input_delay  {*}$outside -max 545 $boundary_inputs
-set_input_delay  {*}$outside -min   0 $boundary_inputs
 set_input_delay  {*}$outside -max 450 [get_ports adc_data*]
-set_input_delay  {*}$outside -min   0 [get_ports adc_data*]
 set_output_delay {*}$outside -max 545 $boundary_outputs
 set_output_delay {*}$outside -min   0 $boundary_outputs
+
+# Hold budgets
+# A tile register launches each registered input no earlier than
+# these figures after the partition's mean clock arrival, three
+# quarters of the earliest launch that flat timing measured at FF
+# (run flat-5). Hold repair inside stops there and the tile repairs
+# what its tree and wires leave short. The ADC lane and the scan
+# inputs keep 0 ps, because some of them come from the tile's ports
+# with no register between.
+set_input_delay  {*}$outside -min   0 [get_ports {adc_data* scan_in*}]
+set_input_delay  {*}$outside -min  15 [get_ports ct_in*]
+set_input_delay  {*}$outside -min  25 [get_ports {sk_flag* cfg_threshold*}]
+set_input_delay  {*}$outside -min  40 [get_ports {sk_flag_valid dump_req}]
+set_input_delay  {*}$outside -min  60 [get_ports ctl_*]
+set_input_delay  {*}$outside -min  90 [get_ports rst_n]
 
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_input_delay {*}$outside 0 [get_ports {test_mode scan_en}]

@@ -45,7 +45,8 @@ set_load 4 [all_outputs]
 # ==================================================================
 
 # The functional split of 60% outside and 40% inside holds at the
-# shift period too. Hold is judged with no outside delay.
+# shift period too, and so do the functional hold budgets, since the
+# same tile registers launch.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -54,6 +55,11 @@ set boundary_inputs [get_ports {rst_n adc_data* ct_in* ctl_* cfg_threshold* sk_f
 set boundary_outputs [get_ports {ct_out* sk_sum* dump_data* dump_valid scan_out*}]
 
 set_input_delay  {*}$outside -max 6000 $boundary_inputs
-set_input_delay  {*}$outside -min    0 $boundary_inputs
+set_input_delay  {*}$outside -min    0 [get_ports {adc_data* scan_in*}]
+set_input_delay  {*}$outside -min   15 [get_ports ct_in*]
+set_input_delay  {*}$outside -min   25 [get_ports {sk_flag* cfg_threshold*}]
+set_input_delay  {*}$outside -min   40 [get_ports {sk_flag_valid dump_req}]
+set_input_delay  {*}$outside -min   60 [get_ports ctl_*]
+set_input_delay  {*}$outside -min   90 [get_ports rst_n]
 set_output_delay {*}$outside -max 6000 $boundary_outputs
 set_output_delay {*}$outside -min    0 $boundary_outputs

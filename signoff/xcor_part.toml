@@ -29,6 +29,9 @@ sdc  = ["sdc/xcor_part_shift.sdc"]
 # The project's own split of the 909 ps period: 60% outside the
 # partition and 40% inside, on every registered port. The ADC lane
 # has the tile's 410 ps plus the top's wire. Shift keeps the split.
+# The least input delays are the hold budgets, the earliest launch
+# of the tile side, which flat timing checks. For each port the
+# first entry that names it binds.
 
 [[timing.port]]
 name     = "adc_data*"
@@ -37,9 +40,39 @@ input_ns = [0.0, 0.45]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name     = ["rst_n", "ct_in*", "ctl_*", "cfg_threshold*", "sk_flag*", "dump_req", "scan_in*"]
+name     = "scan_in*"
 modes    = ["func"]
 input_ns = [0.0, 0.545]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "ct_in*"
+modes    = ["func", "shift"]
+input_ns = [0.015, 0.545]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["sk_flag_valid", "dump_req"]
+modes    = ["func", "shift"]
+input_ns = [0.04, 0.545]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["sk_flag*", "cfg_threshold*"]
+modes    = ["func", "shift"]
+input_ns = [0.025, 0.545]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "ctl_*"
+modes    = ["func", "shift"]
+input_ns = [0.06, 0.545]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func", "shift"]
+input_ns = [0.09, 0.545]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -49,7 +82,7 @@ output_ns = [0.0, 0.545]
 load_ff   = 4.0
 
 [[timing.port]]
-name     = ["rst_n", "adc_data*", "ct_in*", "ctl_*", "cfg_threshold*", "sk_flag*", "dump_req", "scan_in*"]
+name     = ["adc_data*", "scan_in*"]
 modes    = ["shift"]
 input_ns = [0.0, 6.0]
 driver   = "BUFx4_ASAP7_75t_R"
