@@ -83,37 +83,37 @@ route-tile:
 	$(ORFS_TILE) finish
 
 # ==================================================================
-# Post-route ECO
+# Post-route repair
 # ==================================================================
 
-# Sizes up every driver over its slew limit and, with ECO_HOLD_MARGIN
-# (ps), repairs hold, both on the extracted wires of the routed
-# database; then the final report and GDS follow again. The database
-# before the ECO stays as eco_start.odb beside its parasitics.
-ECO_HOLD_MARGIN ?=
+# Sizes up every driver over its slew limit and repairs hold to
+# REPAIR_HOLD_MARGIN (ps, set in each level's config.mk), both on the
+# flow's extraction of the routed database; then the final report and
+# GDS follow again. The database before the repair stays as
+# repair_start.odb beside its parasitics.
 PART_RESULTS = $(PART_BUILD)/results/asap7/xcor_part/base
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/xcor_tile/base
 
-.PHONY: eco-part eco-tile vt-swap-tile
+.PHONY: repair-part repair-tile vt-swap-tile
 
-eco-part:
-	cp $(PART_RESULTS)/6_1_fill.odb $(PART_RESULTS)/eco_start.odb
-	cp $(PART_RESULTS)/6_final.spef $(PART_RESULTS)/eco_start.spef
-	$(ORFS_PART) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+repair-part:
+	cp $(PART_RESULTS)/6_1_fill.odb $(PART_RESULTS)/repair_start.odb
+	cp $(PART_RESULTS)/6_final.spef $(PART_RESULTS)/repair_start.spef
+	$(ORFS_PART) run RUN_SCRIPT=flow/scripts/repair.tcl RUN_LOG_NAME_STEM=repair
 	$(ORFS_PART) do-6_report do-gds
 
 # Drivers over their slew limit take faster threshold flavours of the
 # same cell on the routed database, with no new routing.
 vt-swap-tile:
-	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/eco_start.odb
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/eco_start.spef
+	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/swap_start.odb
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/swap_start.spef
 	$(ORFS_TILE) run RUN_SCRIPT=flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
 	$(ORFS_TILE) do-6_report do-gds
 
-eco-tile:
-	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/eco_start.odb
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/eco_start.spef
-	$(ORFS_TILE) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+repair-tile:
+	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/repair_start.odb
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/repair_start.spef
+	$(ORFS_TILE) run RUN_SCRIPT=flow/scripts/repair.tcl RUN_LOG_NAME_STEM=repair
 	$(ORFS_TILE) do-6_report do-gds
 
 # ==================================================================
@@ -132,10 +132,11 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(PART_BUILD) $(TILE_BUILD)
 	$(MAKE) route-part
+	$(MAKE) repair-part
 	$(MAKE) abstract-part
 	$(MAKE) route-tile
 	$(MAKE) vt-swap-tile
-	$(MAKE) eco-tile
+	$(MAKE) repair-tile
 	$(MAKE) signoff-run
 
 signoff-run:

@@ -65,19 +65,29 @@ if {[info exists ::detached_clock_pins]} {
         # A register file's clock pin loads 25 fF. Hung on a leaf far
         # off, it slowed that leaf's edges past the clock slew limit
         # (run tile-1), so a far pin gets a buffer of its own beside it.
+        # That buffer is driven from the leaf buffer's input, so the pin
+        # is clocked at the leaf's depth with the registers that launch
+        # into it: driven from the leaf net, u_dump_ram2's wclk came one
+        # buffer (86 ps at FF) after its write data's launch and missed
+        # hold by 4.0 ps (run tile-5).
         if {[ord::dbu_to_microns $best_distance] > 10} {
+            set leaf_driver [[$best getFirstOutput] getInst]
+            set feed $best
+            if {[regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+                set feed [[$leaf_driver findITerm A] getNet]
+            }
             set base [regsub -all {[^A-Za-z0-9_]} "${inst_name}_${mterm_name}" _]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] "${base}_clock_buffer"]
             set net [odb::dbNet_create $block "${base}_clock"]
             $net setSigType CLOCK
             lappend own_buffer_nets [$net getName]
-            [$buffer findITerm A] connect $best
+            [$buffer findITerm A] connect $feed
             [$buffer findITerm Y] connect $net
             $iterm connect $net
             $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
             $buffer setPlacementStatus PLACED
-            puts [format "cts: %s/%s on its own buffer from %s, driver %.1f um away" $inst_name $mterm_name \
-                [$best getName] [ord::dbu_to_microns $best_distance]]
+            puts [format "cts: %s/%s on its own buffer from %s, beside leaf %s, driver %.1f um away" \
+                $inst_name $mterm_name [$feed getName] [$best getName] [ord::dbu_to_microns $best_distance]]
         } else {
             $iterm connect $best
             puts [format "cts: %s/%s on %s, driver %.1f um away" $inst_name $mterm_name \

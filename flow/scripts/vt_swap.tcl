@@ -2,7 +2,7 @@
 # vt_swap.tcl    Post-route slew repair by threshold swap
 # ------------------------------------------------------------------
 
-# Reads the routed database (eco_start.odb, a copy of 6_1_fill.odb
+# Reads the routed database (swap_start.odb, a copy of 6_1_fill.odb
 # that flow.mk keeps) with the flow's extracted parasitics at every
 # corner. Each driver over its slew limit takes the faster threshold
 # flavours of its own cell in turn (R, then L, then SL), until its
@@ -16,14 +16,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-read_db $::env(RESULTS_DIR)/eco_start.odb
+read_db $::env(RESULTS_DIR)/swap_start.odb
 source $::env(FLOW_DIR)/scripts/setup.tcl
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/swap_start.spef
 }
 
 set block [ord::get_db_block]

@@ -71,6 +71,10 @@ export MACRO_CLOCK_PINS = fakeram7_128x64/clk
 export HOLD_SLACK_MARGIN = 15
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
+# Post-route hold (make repair-part) from the flow's routed timing,
+# as at the tile.
+export REPAIR_HOLD_MARGIN = 2
+
 # ==================================================================
 # Routing
 # ==================================================================

@@ -98,15 +98,12 @@ export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 # u_part3), 26% over what the placement estimate had allowed.
 export SLEW_MARGIN      = 30
 
-# Post-route hold (make eco-tile, part of make signoff). Sign-off read
-# hold -4.0 ps at FF (run tile-5) into u_dump_ram2's write data bit
-# 60: its register file is clocked 86 ps after the launching register
-# (the wclk buffer hangs on a leaf of clkbuf_1_0_0_clk_regs, which
-# drives 97 fF) and wants 50 ps of hold, while the flow's own timing
-# had the path met after its 15 ps repair. One delay cell goes in
-# front of that pin alone; the tile's worst setup slack in the flow's
-# final report is +105.9 ps.
-export ECO_HOLD_PINS    = u_dump_ram2/u_regfile/wdata_in[60] HB2xp67_ASAP7_75t_R
+# Post-route hold (make repair-tile, part of make signoff). The tree
+# step repairs hold on placement estimates. After routing, the flow's
+# extraction and sign-off read the same paths within 0.3 ps (run
+# tile-5: -3.98 and -4.0 ps into u_dump_ram2's write data), so the
+# repair takes its endpoints from the flow's routed timing at 2 ps.
+export REPAIR_HOLD_MARGIN = 2
 
 # ==================================================================
 # Routing
