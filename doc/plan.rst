@@ -21,42 +21,72 @@ each finished integration in three dump SRAMs and serves them on a 32-bit
 AHB-Lite slave on the fabric clock.
 
 ``LAGS`` is the one sizing parameter, in ``xcor_pkg``. It is a multiple of four,
-16 as built, and 12 is the only other value the bank and dump maps allow. The
-ports, registers and image layout seen from outside are specified in the
+16 as built, and 12 is the only other value the bank and dump maps allow.
+
+``LAGS`` stays at 16, the value that the requirements plan. At 16 lags a
+partition's logic cells come to 1.7 times the requirements' estimate of 27,000
+(section 2). The lag array scales with ``LAGS``, and removing a quarter of it
+gives about 38,000 cells at 12 lags, still about 1.4 times the estimate. That
+figure is estimated, not synthesized, because the bank and dump maps are written
+out for four lags per bank. No value from 12 to 16 reaches the estimate, and 16
+lies within the sign-off size basis of section 2.
+
+The ports, registers and image layout seen from outside are specified in the
 interface document (section numbers there are prefixed I-).
 
 2 Units
 =======
 
 Every unit is one module in one file. SRAMs, clock gates and synchronizers sit
-behind the wrappers listed last. The table gives the units with their planned
-cell counts.
+behind the wrappers listed last. The table gives each unit's cell count as the
+architecture plan estimates it and as synthesized with the hierarchy kept (Yosys
+statistics of runs part-8 and tile-5). A synthesized count is the module's own
+cells, macros and wrapper instances aside, and a wrapper's count is per
+instance.
 
-=========  =====================  ===============================================  ======
-Level      Module                 Function                                         Cells
-=========  =====================  ===============================================  ======
-partition  ``xcor_part``          partition top, port registers                    --
-partition  ``xcor_pfb``           8-branch polyphase filter, 4-point cosine        5,000
+=========  =====================  ===============================================  ========  ===========
+Level      Module                 Function                                         Estimate  Synthesized
+=========  =====================  ===============================================  ========  ===========
+partition  ``xcor_part``          partition top, port registers                    --        293
+partition  ``xcor_pfb``           8-branch polyphase filter, 4-point cosine        5,000     3,758
                                   modulation, rounding and saturation
-partition  ``xcor_requant``       8-bit to four-level requantizer                  300
-partition  ``xcor_lag_array``     delay lines, lag products, accumulators,         15,000
+partition  ``xcor_requant``       8-bit to four-level requantizer                  300       206
+partition  ``xcor_lag_array``     delay lines, lag products, accumulators,         15,000    29,898
                                   shadow chains
-partition  ``xcor_power_sum``     x^2 and x^4 frame sums per input                 4,000
-partition  ``xcor_bank_ctrl``     fixed bank schedule, flush, commit, readout      2,000
-partition  ``xcor_commit``        frame-drop decision from the flags               300
-top        ``xcor_tile``          tile top, reset and port registers               --
-top        ``xcor_corner_turn``   16 paths of 8 bits, three stations each          1,000
-top        ``xcor_sk_decision``   SK test of 16 input-subband pairs per frame      5,000
-top        ``xcor_int_timing``    frame counter, strobe, frame and dump broadcast  500
-top        ``xcor_dump_buffer``   dump streams into the dump SRAMs, ownership      1,500
-top        ``xcor_ahb_slave``     AHB-Lite slave, registers, image window, irq     3,000
-both       ``xcor_sram_128x64``   wrapper of ``fakeram7_128x64`` (1RW)             macro
-both       ``xcor_dpram_128x64``  wrapper of ``fakeregfile_128x64`` (1R1W)         macro
-both       ``xcor_clock_gate``    integrated clock gate, test enable               small
-both       ``xcor_sync``          two-flop synchronizer                            small
-both       ``xcor_pulse_sync``    toggle pulse synchronizer                        small
-both       ``xcor_reset_sync``    reset synchronizer, bypassed by ``test_mode``    small
-=========  =====================  ===============================================  ======
+partition  ``xcor_power_sum``     x^2 and x^4 frame sums per input                 4,000     4,955
+partition  ``xcor_bank_ctrl``     fixed bank schedule, flush, commit, readout      2,000     9,195
+partition  ``xcor_commit``        frame-drop decision from the flags               300       1,276
+top        ``xcor_tile``          tile top, reset and port registers               --        28
+top        ``xcor_corner_turn``   16 paths of 8 bits, three stations each          1,000     768
+top        ``xcor_sk_decision``   SK test of 16 input-subband pairs per frame      5,000     9,428
+top        ``xcor_int_timing``    frame counter, strobe, frame and dump broadcast  500       1,372
+top        ``xcor_dump_buffer``   dump streams into the dump SRAMs, ownership      1,500     974
+top        ``xcor_ahb_slave``     AHB-Lite slave, registers, image window, irq     3,000     1,653
+both       ``xcor_sram_128x64``   wrapper of ``fakeram7_128x64`` (1RW)             macro     macro
+both       ``xcor_dpram_128x64``  wrapper of ``fakeregfile_128x64`` (1R1W)         macro     macro
+both       ``xcor_clock_gate``    integrated clock gate, test enable               small     1
+both       ``xcor_sync``          two-flop synchronizer                            small     6
+both       ``xcor_pulse_sync``    toggle pulse synchronizer                        small     7
+both       ``xcor_reset_sync``    reset synchronizer, bypassed by ``test_mode``    small     6
+=========  =====================  ===============================================  ========  ===========
+
+Most of the growth is in the lag array, the bank control and the SK unit. The
+planned size of each level is corrected from synthesis as below, against the
+requirements' estimates. Logic cells are the cells that the sign-off size check
+counts, buffers and ties aside. The tile row counts four partitions and the top.
+
+=========  ========  ===========  ===========  ==============
+Level      Estimate  Synthesized  Logic cells  Run
+=========  ========  ===========  ===========  ==============
+partition  27,000    49,582       45,753       part-8
+top        12,000    14,323       13,407       tile-5
+tile       120,000   212,651      196,419      part-8, tile-5
+=========  ========  ===========  ===========  ==============
+
+Trial synthesis (run r01, before the RTL freeze) gave 45,757 logic cells per
+partition. The sign-off size basis is the ``cells`` key of each level's limits,
+54,000 for the partition and 24,000 for the top, and the sign-off command allows
+1.5 times that (81,000 and 36,000).
 
 3 Timing Reference
 ==================
@@ -450,14 +480,44 @@ straps lie over the partitions' M6 pin straps. The outline is therefore
 86.4 x 194.4 um, and it is fixed at RTL freeze.
 
 The four banks stand in one column along the east edge with their pins facing
-west, next to the lag array and the commit logic, because every flush and commit
-moves data between the accumulators and the banks. They stand 2.16 um (one step
-of the bank grid) apart, with no row in the gaps: abutted, a bank's lowest pin
-lies within the wide-metal spacing of the M4 obstruction of the bank below, and
-the router left a spacing marker at each such pin (run part-4). The filter bank sits at the
-south edge beside the ADC pins, and the corner-turn, SK and control registers at
-the north edge beside their pins. Every port except ``adc_data`` is on the north
-edge. Partition signals and supplies stay on M1 to M6.
+west, toward the bank control, the commit logic and the lag array, because every
+flush and commit moves data between the accumulators and the banks. They stand
+2.16 um (one step of the bank grid) apart, with no row in the gaps: abutted, a
+bank's lowest pin lies within the wide-metal spacing of the M4 obstruction of the
+bank below, and the router left a spacing marker at each such pin (run part-4).
+
+Every port except ``adc_data`` is on the north edge, and the ADC lane enters at
+the south. The filter bank is placed at the north-west, below its ``ct_out``
+pins, and not at the south beside the ADC pins as the architecture plan has it.
+The placer puts it there without a fence, and it is kept there because the 16
+ADC bits then travel the height of the partition instead of the 32 corner-turn
+bits. The ADC port register is placed about half way up, so the lane crosses in
+two register stages. The requantizer stands at the north edge below the
+``ct_in`` pins, and the power sums at the north-east below ``sk_sum``. Partition
+signals and supplies stay on M1 to M6.
+
+The table gives the position of each unit in the routed database of run part-8,
+as the mean of its cell centres from the south-west corner and the band of height
+that holds the middle 80% of them (the four centres for the banks). The
+partition-level cells are mostly the hold cells, buffers and inverters that the
+flow adds outside the units, with the port registers.
+
+=====================  ======  ======  ======  ===========  ==================================
+Unit                   Cells   x (um)  y (um)  y band (um)  Position
+=====================  ======  ======  ======  ===========  ==================================
+``u_requant``          202     26.0    189.2   188 to 192   north edge, below ``ct_in``
+``u_power_sum``        4,767   60.1    174.1   160 to 188   north-east
+``u_pfb``              3,645   18.5    170.3   156 to 185   north-west, below ``ct_out``
+``u_bank_ctrl``        9,256   59.5    108.6   60 to 152    west of the banks
+``u_commit``           1,214   49.4    100.5   67 to 143    between lag array and bank control
+``u_lag_array``        27,641  25.3    76.4    20 to 140    west half, south and middle
+banks                  4       77.9    96.1    61 to 132    east edge, one column
+ADC port register      16      17.7    104.2   102 to 106   half way up, west
+partition level        4,242   33.9    108.4   29 to 192    spread over the core
+=====================  ======  ======  ======  ===========  ==================================
+
+The ``ct_out`` pins lie at a mean x of 20.0 um and the ``adc_data`` pins at
+34.2 um. The ADC port register is counted in the partition-level row.
 
 12.2 Tile
 ---------
@@ -494,6 +554,32 @@ the mean clock arrival at the partition's registers. The tile tree is balanced
 against the insertion delay that the partition publishes, so top stations and
 partition registers are clocked together. The budgets are proved in flat,
 extracted timing across both levels.
+
+Hold has budgets of its own. A registered input cannot change before the tile
+register that launches it has been clocked and its clock-to-output and wire
+have passed, so the partition's constraints give each registered input a least
+input delay, and hold repair inside the partition works only down to it. The
+tile repairs whatever its own tree and wires leave short, because it sees the
+whole path. Each budget is three quarters of the earliest arrival that flat
+timing measured at FF on run tile-5 with run part-8 (run flat-5), rounded down
+to 5 ps. The table below gives them.
+
+===================  ===============  ===========
+Inputs               Earliest (ps)    Budget (ps)
+===================  ===============  ===========
+``ct_in``            21.3             15
+``sk_flag``          35.0             25
+``cfg_threshold``    37.7             25
+``sk_flag_valid``    55.5             40
+``dump_req``         58.8             40
+``ctl_*``            81.2             60
+``rst_n``            126.4            90
+===================  ===============  ===========
+
+The ADC lane and the scan inputs keep a least delay of 0 ps. Some of them come
+from the tile's ports with no register between, and the earliest ADC arrival
+falls 21.6 ps before u_part0's mean clock arrival. Flat timing checks every
+budget at both corners.
 
 14 Power
 ========
@@ -541,6 +627,28 @@ The late change (a flagged input also drops its next two frames) enters
 ``xcor_commit`` as an ECO on the signed-off database, keeping the partition
 outline, its pins and the top. Spare cells (flops and gates with tied inputs) are
 placed beside the commit logic from the first placement.
+
+15.1 Flag Window ECO
+--------------------
+
+The ECO revision drops a flagged input from the flagged frame and the next two
+frames, as I-7 specifies with its counters and its outcome wherever it meets
+another rule. The released revision stays as built, and the ECO is applied to
+its signed-off partition database.
+
+The rule acts in the frame decision of 8.1 and nowhere else. ``xcor_commit``
+keeps the flags of each input's two previous frames, eight flops in all. They
+shift whenever ``flag_valid`` is high, which is once per frame in frame cycle 47
+of the frame after the one tested, and only the partition's ``rst_n`` clears
+them. An integration end never clears them, so a window carries across the
+boundaries of 8.2. For each input the frame-decision register loads the new flag
+ORed with the two held flags instead of the flag alone. Everything behind that
+register is unchanged: ``keep_product``, ``keep_input``, the counters, the zero
+writes of a first commit, the bank schedule, the ports and the outline.
+
+The reference model applies the rule when its option ``eco_flag_window`` is
+set, and ``tb/gen_cases.py --eco`` writes the vectors of the ECO runs to
+``tests/cases/eco_<run>/``.
 
 16 Verification
 ===============

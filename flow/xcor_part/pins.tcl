@@ -55,8 +55,8 @@ place_row $north $die_height $north_start $pitch
 # South edge
 # ==================================================================
 
-# The ADC lane enters below the filter bank, centred on the logic
-# west of the bank column.
+# The ADC lane enters at the south, centred on the logic west of
+# the bank column, and climbs to the filter bank at the north.
 set south [bus adc_data 15]
 set south_pitch [expr {2 * $pitch}]
 set logic_centre [expr {($die_width - 18.0) / 2}]

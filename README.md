@@ -95,7 +95,11 @@ rest on the SRAMs' typical-only views are estimates.
 | Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-5 |
 | Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-5 |
 | Partition budgets in flat timing | met | 54 of 64 met (10 partition inputs up to 407.4 ps against 364) | flat-4 |
-| Partition cells (planned 54,000) | at most 81,000 | 45,753 logic cells, 50,968 placed | part-8 |
+| Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,968 placed), and 13,407 top, 1.1 times | part-8, tile-5 |
+
+The cell limit is the `signoff` command's ceiling of 1.5 times the size basis
+in the limits, which for the partition is the 54,000 cells of the `cells` key
+in `signoff/xcor_part.limits.toml` and not the requirements' estimate.
 
 ## Using the repository
 
