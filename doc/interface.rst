@@ -244,3 +244,140 @@ Configuration write during a core reset    ERROR, register unchanged
 Bank accesses                              a fixed schedule, never two on one bank in a cycle
 Dump SRAM write and host read              never together, the ownership handshake separates them
 =========================================  ===================================================
+
+I-7 Flag Window ECO
+===================
+
+The ECO revision widens the frame decision of P-8.1 for radar interference,
+whose pulses ring in the analog chain for up to two frames. A flag of input
+``i`` in power frame ``n`` drops input ``i`` from frames ``n``, ``n + 1`` and
+``n + 2``. The change lies in the partition's commit logic alone. The ports,
+the registers, the image layout, the SK test and the flags themselves are those
+of the released revision. ``ID`` reads the same in both revisions, so a host
+cannot tell them apart through the AHB-Lite slave.
+
+I-7.1 Rule
+----------
+
+Input ``i`` is dropped in frame ``n`` when the SK test flagged it in frame
+``n``, ``n - 1`` or ``n - 2``, with frames counted from 0 after the last core
+reset as in P-8.2. A dropped input has the effects that a flag alone has in the
+released revision, which the table lists.
+
+=====================================  ========================================================
+Item                                   Effect of input ``i`` dropped in frame ``n``
+=====================================  ========================================================
+Lag sums                               lag frame ``n`` of every product that uses input ``i``
+                                       (auto and cross) is not added
+Committed-frame counters               the counters of those products are not incremented
+``S1`` and ``S2`` of input ``i``       the power sums of frame ``n`` are not added
+First commit of an integration         zero is written for those products and statistics
+SK test of frame ``n``                 made as usual, and a flag that it raises starts a new
+                                       window
+Frame count, ends, discards            unchanged (image words 372 and 373)
+=====================================  ========================================================
+
+A cross product ``(i, j)`` is dropped while either of its inputs is dropped.
+Products and statistics that do not use input ``i`` are not affected.
+
+A frame is kept when it is committed, counted and added, and dropped when it is
+none of the three. For one flag of input ``i`` in frame ``n``, with no other
+flag of that input in frames ``n - 3`` to ``n + 3``, the two revisions decide
+input ``i`` as follows.
+
+=========  =================  =============
+Frame      Released revision  ECO revision
+=========  =================  =============
+``n - 1``  kept               kept
+``n``      dropped            dropped
+``n + 1``  kept               dropped
+``n + 2``  kept               dropped
+``n + 3``  kept               kept
+=========  =================  =============
+
+A newer flag of the same input restarts the window, so the frames dropped by
+two flags are the union of their two windows. For flags of input ``i`` in frames
+``n`` and ``n + k`` the dropped frames are the following.
+
+=====  ===================================  ==================================
+``k``  Dropped frames                       Kept frames between the two flags
+=====  ===================================  ==================================
+1      ``n`` to ``n + 3``                   none
+2      ``n`` to ``n + 4``                   none
+3      ``n`` to ``n + 5``                   none
+4      ``n`` to ``n + 2``, ``n + 4`` to     ``n + 3``
+       ``n + 6``
+=====  ===================================  ==================================
+
+I-7.2 Committed-Frame Counters
+------------------------------
+
+The counter of product ``(i, j)`` counts the frames of its integration in which
+neither input ``i`` nor input ``j`` is dropped. A frame that both inputs drop,
+or that two windows of one input cover, is left out once. The counter of the
+auto product ``(i, i)`` is therefore the number of frames summed into ``S1`` and
+``S2`` of input ``i``. Word 372 still counts every frame of the integration,
+dropped or not. As an example, input 0 is flagged in frame 0 and input 1 in
+frame 2 of an integration of frames 0 to 5, so input 0 is dropped in frames 0
+to 2 and input 1 in frames 2 to 4. The counters of every subband then read as
+the table gives.
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Product    (0,0)  (1,1)  (2,2)  (3,3)  (0,1)  (0,2)  (0,3)  (1,2)  (1,3)  (2,3)
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Frames     3      3      6      6      1      3      3      3      3      6
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+I-7.3 Window and Other Rules
+----------------------------
+
+The outcome is fixed wherever the window meets another rule of the tile, as the
+table gives.
+
+=================================================  ==================================================
+Case                                               Outcome
+=================================================  ==================================================
+New flag of the input during its window            the window restarts and ends two frames after the
+                                                   newer flag (I-7.1)
+Flag in the last frame of an integration           that frame is dropped from this integration and
+                                                   the first two frames of the next are dropped
+                                                   too, and both sets of counters show it
+Windows of two inputs                              each input has its own window, and the order of
+                                                   the flags is free
+Strobe ends the integration in the window          the window carries into the next integration,
+                                                   whose first commit writes zero for the dropped
+                                                   products and statistics
+``MAX_FRAMES`` ends the integration in the window  as for a strobe, and the integration still ends
+                                                   after ``MAX_FRAMES`` frames with header bits 32
+                                                   and 33 as without the window
+Integrations of one or two frames                  one window can reach into three integrations. An
+                                                   integration whose every frame is dropped for input
+                                                   ``i`` holds zero in every sum, statistic and
+                                                   counter that uses input ``i``
+Integration discarded in the window                its frames consume the window as in any other
+                                                   integration, and the window carries past it
+New configuration at the boundary                  a flag is raised under the SK window of its own
+                                                   frame, and the frames that it drops after the
+                                                   boundary are dropped under any configuration
+``rst_n`` asserted during the window               the window is cleared, and no flag raised before
+                                                   the reset drops a frame after it
+First frames after a core reset                    no window is open. Frame 0 is dropped only by its
+                                                   own flag, frame 1 by the flags of frames 0 and 1
+``hresetn`` alone                                  no effect on the window
+=================================================  ==================================================
+
+The window carries across integration boundaries because the ringing follows the
+pulse in time, while a boundary is set by the strobe or by ``MAX_FRAMES`` without
+regard to it. A user who excises radar expects the two ringing frames to be left
+out of whichever integration holds them. A window that stopped at the boundary
+would let them into the first frames of the next integration, and the shorter the
+integrations, the larger the share of frames that this would affect. The commit logic
+receives the flags of every frame whether or not an integration ends, so it can
+carry the window in state of its own, with no signal from the integration
+timing.
+
+A core reset returns every core register to its reset state (I-5), and the window
+is core state. Frame 0 begins at edge 128 after ``rst_n`` rises, so the ringing
+of a pulse flagged just before a reset shorter than about two frames can reach
+frame 0 undropped. This is accepted so that a core reset leaves the core in one
+known state, whatever came before it.

@@ -304,3 +304,164 @@ def test_image_layout():
     assert image[372] == 3 | 5 << 32
     assert image[373] == 1 << 33
     assert image[377:] == [0] * 7
+
+
+# ---------------------------------------------------------------------------
+# Flag window ECO
+# ---------------------------------------------------------------------------
+
+def flag_inputs(frames, marks):
+    """Noise with input 'source' flagged in every subband of each (source, frame)."""
+    adc = noise(frames)
+    for source, frame in marks:
+        span = np.arange(frame_word(frame), frame_word(frame + 1))
+        adc[source, span] = m.noise_words(7 + source, span, 3)
+        add_burst(adc, source, frame_word(frame, 500), 32, seed=50 + frame)
+    return adc
+
+
+def eco_epoch(frames, marks, **options):
+    epoch = m.Epoch(flag_inputs(frames, marks), eco_flag_window=True, **options)
+    expected = np.zeros((m.INPUTS, frames), dtype=bool)
+    for source, frame in marks:
+        expected[source, frame] = True
+    for s in range(m.SUBBANDS):
+        assert (epoch.flags[s] == expected).all()
+    return epoch
+
+
+def uses(source):
+    return [q for q, pair in enumerate(m.PAIRS) if source in pair]
+
+
+def check_commits(epoch, integration, kept):
+    """kept maps an input to the frames of the integration in which it is committed."""
+    frames = range(integration.first, integration.last + 1)
+    kept = {i: kept.get(i, list(frames)) for i in range(m.INPUTS)}
+    for s in range(m.SUBBANDS):
+        for q, (i, j) in enumerate(m.PAIRS):
+            both = [n for n in kept[i] if n in kept[j]]
+            assert integration.counts[s, q] == len(both)
+            assert (integration.lag_sums[s, q] == epoch.sums[s, q][:, both].sum(axis=1)).all()
+        for i in range(m.INPUTS):
+            assert integration.power[s, i, 0] == epoch.s1[s, i, kept[i]].sum()
+            assert integration.power[s, i, 1] == epoch.s2[s, i, kept[i]].sum()
+
+
+def test_flag_window_rule():
+    cases = [
+        ("0010000", "0011100"),
+        ("0101000", "0111110"),
+        ("010010000", "011111100"),
+        ("010001000", "011101110"),
+        ("011000", "011110"),
+        ("1000", "1110"),
+        ("0001", "0001"),
+        ("0", "0"),
+    ]
+    for flags, dropped in cases:
+        flags = np.array([c == "1" for c in flags])
+        assert "".join("1" if d else "0" for d in m.flag_window(flags)) == dropped
+    assert m.flag_window(np.zeros((4, 4, 0), dtype=bool)).shape == (4, 4, 0)
+
+
+def test_eco_single_flag():
+    epoch = eco_epoch(7, [(1, 2)], strobes=[frame_word(6, 10)])
+    integration = epoch.integrations[0]
+    assert (integration.first, integration.last) == (0, 6)
+    check_commits(epoch, integration, {1: [0, 1, 5, 6]})
+    assert list(integration.counts[0]) == [7, 4, 7, 7, 4, 7, 7, 4, 4, 7]
+    released = m.Epoch(epoch.adc, strobes=[frame_word(6, 10)]).integrations[0]
+    check_commits(epoch, released, {1: [0, 1, 3, 4, 5, 6]})
+
+
+def test_eco_flags_two_and_three_frames_apart():
+    epoch = eco_epoch(8, [(3, 1), (3, 3)], strobes=[frame_word(7, 10)])
+    check_commits(epoch, epoch.integrations[0], {3: [0, 6, 7]})
+    epoch = eco_epoch(9, [(2, 1), (2, 4)], strobes=[frame_word(8, 10)])
+    check_commits(epoch, epoch.integrations[0], {2: [0, 7, 8]})
+    epoch = eco_epoch(9, [(1, 1), (1, 5)], strobes=[frame_word(8, 10)])
+    check_commits(epoch, epoch.integrations[0], {1: [0, 4, 8]})
+
+
+def test_eco_flag_in_last_frame_carries_over():
+    strobes = [frame_word(2, 10), frame_word(5, 10)]
+    epoch = eco_epoch(6, [(0, 2)], strobes=strobes)
+    first, second = epoch.integrations
+    assert [(i.first, i.last) for i in (first, second)] == [(0, 2), (3, 5)]
+    check_commits(epoch, first, {0: [0, 1]})
+    check_commits(epoch, second, {0: [5]})
+    image = m.image_words(second)
+    assert image[m.HEADER_WORD] == 3 | 1 << 32
+    for s in range(m.SUBBANDS):
+        base = s * m.BLOCK_WORDS
+        assert image[base + 88] == 1 | 3 << 32
+        assert image[base + 80] == epoch.s1[s, 0, 5]
+
+
+def test_eco_flag_with_max_frames():
+    epoch = eco_epoch(7, [(2, 1)], configs=[(None, m.Config(max_frames=2))])
+    spans = [(i.first, i.last, i.end_max, i.end_strobe) for i in epoch.integrations]
+    assert spans == [(0, 1, True, False), (2, 3, True, False), (4, 5, True, False)]
+    check_commits(epoch, epoch.integrations[0], {2: [0]})
+    check_commits(epoch, epoch.integrations[1], {2: []})
+    check_commits(epoch, epoch.integrations[2], {2: [4, 5]})
+    middle = epoch.integrations[1]
+    image = m.image_words(middle)
+    for s in range(m.SUBBANDS):
+        assert (middle.lag_sums[s, uses(2)] == 0).all()
+        assert (middle.power[s, 2] == 0).all()
+        assert image[s * m.BLOCK_WORDS + 89] == 0 | 2 << 32
+    assert image[m.HEADER_WORD] == 2 | 1 << 32
+    assert image[m.HEADER_WORD + 1] == 1 << 32
+
+    # one-frame integrations
+    epoch = eco_epoch(6, [(2, 1)], configs=[(None, m.Config(max_frames=1))])
+    counts = [int(i.counts[0, 2]) for i in epoch.integrations]
+    assert counts == [1, 0, 0, 0, 1, 1]
+
+
+def test_eco_core_reset_inside_window():
+    # The epoch ends with rst_n in frame 4, inside the window of the flag in
+    # frame 3. The epoch after the reset opens with no window.
+    before = eco_epoch(4, [(1, 3)], strobes=[frame_word(2, 10)])
+    assert before.frames == 4 and len(before.integrations) == 1
+    assert before.dropped[:, 1, 3].all()
+    after = eco_epoch(5, [], strobes=[frame_word(1, 10), frame_word(4, 10)])
+    assert not after.dropped.any()
+    check_commits(after, after.integrations[0], {})
+    check_commits(after, after.integrations[1], {})
+
+    # flag in frame 0 after reset
+    after = eco_epoch(5, [(0, 0)], strobes=[frame_word(1, 10), frame_word(4, 10)])
+    check_commits(after, after.integrations[0], {0: []})
+    check_commits(after, after.integrations[1], {0: [3, 4]})
+
+
+def test_eco_counters():
+    epoch = eco_epoch(6, [(0, 0), (1, 2)], strobes=[frame_word(5, 10)])
+    integration = epoch.integrations[0]
+    check_commits(epoch, integration, {0: [3, 4, 5], 1: [0, 1, 5]})
+    # Products (0,0) (1,1) (2,2) (3,3) (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
+    expected = [3, 3, 6, 6, 1, 3, 3, 3, 3, 6]
+    for s in range(m.SUBBANDS):
+        assert list(integration.counts[s]) == expected
+        base = s * m.BLOCK_WORDS + 88
+        assert integration.image[base:base + 5] == [3 | 3 << 32, 6 | 6 << 32, 1 | 3 << 32,
+                                                    3 | 3 << 32, 3 | 6 << 32]
+    assert integration.image[m.HEADER_WORD] == 6
+
+
+def test_eco_option_off_is_released():
+    marks = [(0, 0), (1, 1), (0, 2), (1, 2)]
+    adc = flag_inputs(5, marks)
+    strobes = [frame_word(4, 10)]
+    released = flagged_epoch().integrations[0]
+    off = m.Epoch(adc, strobes=strobes, eco_flag_window=False)
+    assert (off.dropped == off.flags).all()
+    assert off.integrations[0].image == released.image
+    assert list(off.integrations[0].counts[0]) == [3, 3, 5, 5, 2, 3, 3, 3, 3, 5]
+    on = eco_epoch(5, marks, strobes=strobes).integrations[0]
+    assert list(on.counts[0]) == [0, 1, 5, 5, 0, 0, 0, 1, 1, 5]
+    assert on.image[m.HEADER_WORD:] == released.image[m.HEADER_WORD:]
+    assert on.image != released.image

@@ -62,6 +62,9 @@ HANDOVER_LATE = FRAME_CYCLES + 300
 CONFIG_DELAY = 1101
 CONFIG_GUARD = 64
 
+# Flag window ECO: a flagged input is also dropped in the next two frames
+ECO_HOLD_FRAMES = 2
+
 
 # ---------------------------------------------------------------------------
 # Configuration
@@ -148,6 +151,18 @@ def sk_flag(s1, s2, sk_low, sk_high):
     return a < sk_low * b or a > sk_high * b
 
 
+def flag_window(flags, hold=ECO_HOLD_FRAMES):
+    """Dropped inputs by frame: a flag in frame n drops frames n to n + hold.
+
+    flags has frames on its last axis, frame 0 first after a core reset.
+    """
+    flags = np.asarray(flags, dtype=bool)
+    dropped = flags.copy()
+    for extra in range(1, hold + 1):
+        dropped[..., extra:] |= flags[..., :-extra]
+    return dropped
+
+
 # ---------------------------------------------------------------------------
 # Lag products
 # ---------------------------------------------------------------------------
@@ -218,9 +233,13 @@ class Epoch:
     configuration write that lands between two edges, and (None, Config) for
     the copy held at edge 0. releases lists the (first, last) edges of image
     releases and hresets the edges at which hresetn is asserted.
+    eco_flag_window selects the flag window ECO, in which a flag also drops
+    the next ECO_HOLD_FRAMES frames of its input.
     """
 
-    def __init__(self, adc, strobes=(), configs=None, releases=(), hresets=()):
+    def __init__(self, adc, strobes=(), configs=None, releases=(), hresets=(),
+                 eco_flag_window=False):
+        self.eco_flag_window = eco_flag_window
         self.adc = np.asarray(adc, dtype=np.int64)
         self.edges = self.adc.shape[1]
         self.strobes = sorted(set(e for e in strobes if e >= FIRST_WORD))
@@ -302,6 +321,7 @@ class Epoch:
         self.s2 = np.zeros((SUBBANDS, INPUTS, frames), dtype=np.int64)
         self.flags = np.zeros((SUBBANDS, INPUTS, frames), dtype=bool)
         self.sums = np.zeros((SUBBANDS, PRODUCTS, LAGS, frames), dtype=np.int64)
+        self.dropped = self.flags
         if frames == 0:
             return
         for s in range(SUBBANDS):
@@ -314,12 +334,14 @@ class Epoch:
                 for i in range(INPUTS):
                     self.flags[s, i, n] = sk_flag(self.s1[s, i, n], self.s2[s, i, n],
                                                   config.sk_low, config.sk_high)
+        if self.eco_flag_window:
+            self.dropped = flag_window(self.flags)
         for integration in self.integrations:
             self._commit(integration)
 
     def committed(self, subband, product, frame):
         i, j = PAIRS[product]
-        return not (self.flags[subband, i, frame] or self.flags[subband, j, frame])
+        return not (self.dropped[subband, i, frame] or self.dropped[subband, j, frame])
 
     def _commit(self, integration):
         lag_sums = np.zeros((SUBBANDS, PRODUCTS, LAGS), dtype=np.int64)
@@ -332,7 +354,7 @@ class Epoch:
                         lag_sums[s, q] += self.sums[s, q, :, n]
                         counts[s, q] += 1
                 for i in range(INPUTS):
-                    if not self.flags[s, i, n]:
+                    if not self.dropped[s, i, n]:
                         power[s, i, 0] += self.s1[s, i, n]
                         power[s, i, 1] += self.s2[s, i, n]
         integration.lag_sums = lag_sums
