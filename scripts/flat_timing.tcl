@@ -181,6 +181,38 @@ item parasitics [expr {[llength $unannotated] == 0}] \
 # The SDC measures its port budgets from the propagated tree, as the
 # sign-off does. Here the mean runs over the partitions' registers too.
 set ::clock_tree_built 1
+
+# The tile's clk ports count from the mean clock arrival at the tile's
+# own registers, as the tile's timing counts them with the partitions
+# as views. A first pass with the clock alone finds the tile register
+# nearest that mean, and the constraints take it as their reference.
+create_clock -name clk -period 1 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+sta::worst_slack_cmd max
+set tile_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[get_property [$pin instance] ref_name] in {fakeram7_128x64 fakeregfile_128x64}} continue
+    set inside 0
+    foreach partition $partitions {
+        if {[string match $partition/* $name]} { set inside 1 }
+    }
+    if {$inside} continue
+    set vertex [lindex [$pin vertices] 0]
+    set late  [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    if {$late eq "NULL" || $early eq "NULL"} continue
+    lappend tile_arrivals [list $name [expr {([$late arrival] + [$early arrival]) / 2.0}]]
+}
+if {![llength $tile_arrivals]} {
+    puts "FAIL  flat_timing $mode/$corner: no tile register is clocked by clk"
+    exit 1
+}
+set tile_mean [expr {[tcl::mathop::+ {*}[lmap entry $tile_arrivals { lindex $entry 1 }]] / [llength $tile_arrivals]}]
+set ::tile_clock_reference [lindex [lsort -real -index 1 [lmap entry $tile_arrivals {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $tile_mean)}] }]] 0 0]
+puts [format "%-34s%s" "clk ports of the tile" "count from $::tile_clock_reference"]
+
 source $sdc
 foreach clock [all_clocks] { set_propagated_clock $clock }
 set_operating_conditions -analysis_type on_chip_variation

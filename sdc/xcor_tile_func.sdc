@@ -49,7 +49,14 @@ source /opt/signoff/sdc.tcl
 # Clock clk: ADC lanes, dump strobe, scan chains 0 to 15
 # ==================================================================
 
-set core [at_mean_arrival clk]
+# Flat timing of both levels names the tile register that the tile's
+# own timing counts from, because its mean would otherwise run over the
+# partitions' registers too.
+if {[info exists ::tile_clock_reference]} {
+    set core [list -clock clk -reference_pin [get_pins $::tile_clock_reference]]
+} else {
+    set core [at_mean_arrival clk]
+}
 
 set adc_lanes [get_ports {adc0_data* adc1_data* adc2_data* adc3_data*}]
 set_input_delay {*}$core -max 410 $adc_lanes

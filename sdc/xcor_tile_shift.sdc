@@ -51,7 +51,14 @@ source /opt/signoff/sdc.tcl
 # Every port keeps 60% of the shift period outside, on the clock of
 # the logic behind it. Chain 16 is on hclk, chains 0 to 15 on clk.
 
-set core [at_mean_arrival clk]
+# Flat timing of both levels names the tile register that the tile's
+# own timing counts from, because its mean would otherwise run over the
+# partitions' registers too.
+if {[info exists ::tile_clock_reference]} {
+    set core [list -clock clk -reference_pin [get_pins $::tile_clock_reference]]
+} else {
+    set core [at_mean_arrival clk]
+}
 
 set core_inputs [get_ports {adc0_data* adc1_data* adc2_data* adc3_data* dump_strobe scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
