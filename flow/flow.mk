@@ -120,30 +120,61 @@ repair-tile:
 # Sign-off
 # ==================================================================
 
-# Every level is built again from its sources, then judged whole.
-# Both runs and the project's own checks go ahead after a failure,
-# and the target fails at the end if any of them did. SIGNOFF_FLAGS
-# passes options such as --record.
-SIGNOFF_OUT   = build/signoff
+# Every level is built again from its sources, then judged whole, in
+# two lines of work: the partition's sign-off runs while the tile is
+# built against the partition's routed views, and the tile's sign-off,
+# flat timing and the project's own checks follow. Sign-off runs and
+# checks go ahead after a failure, and the target fails at the end if
+# any of them did. SIGNOFF_FLAGS passes options such as --record. The
+# wall time and the machine's peak memory (sampled each minute) go to
+# build/stamps/resources.txt.
+SIGNOFF_OUT    = build/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 6
+STAMPS         = build/stamps
 
-.PHONY: signoff signoff-run signoff-scripts
+.PHONY: signoff signoff-run signoff-scripts part-built part-signoff tile-built tile-signoff
 
 signoff:
-	rm -rf $(PART_BUILD) $(TILE_BUILD)
-	$(MAKE) route-part
-	$(MAKE) repair-part
-	$(MAKE) abstract-part
-	$(MAKE) route-tile
-	$(MAKE) vt-swap-tile
-	$(MAKE) repair-tile
-	$(MAKE) signoff-run
+	rm -rf $(PART_BUILD) $(TILE_BUILD) $(STAMPS)
+	mkdir -p $(STAMPS)
+	start=$$(date +%s); \
+	( while true; do free -m | awk '/^Mem:/ {print $$3}' >> $(STAMPS)/memory.txt; sleep 60; done ) & sampler=$$!; \
+	$(MAKE) -j 2 tile-signoff; status=$$?; \
+	kill $$sampler; \
+	echo "wall_s $$(( $$(date +%s) - start ))" > $(STAMPS)/resources.txt; \
+	echo "peak_used_mb $$(sort -n $(STAMPS)/memory.txt | tail -1)" >> $(STAMPS)/resources.txt; \
+	cat $(STAMPS)/resources.txt $(STAMPS)/*.status; \
+	if [ $$status -ne 0 ] || grep -qv " 0$$" $(STAMPS)/*.status; then exit 1; fi
 
+# The two lines run side by side, each of its steps in order.
+part-built:
+	$(MAKE) -j1 route-part
+	$(MAKE) -j1 repair-part
+	$(MAKE) -j1 abstract-part
+
+part-signoff: part-built
+	signoff run signoff/xcor_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_part; \
+	echo "xcor_part $$?" > $(STAMPS)/part.status
+
+tile-built: part-built
+	$(MAKE) -j1 route-tile
+	$(MAKE) -j1 vt-swap-tile
+	$(MAKE) -j1 repair-tile
+
+# The tile's levels check reads the partition's finished run.
+tile-signoff: tile-built part-signoff
+	signoff run signoff/xcor_tile.toml -j 14 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile; \
+	echo "xcor_tile $$?" > $(STAMPS)/tile.status
+	$(MAKE) -j1 -k signoff-scripts; echo "scripts $$?" > $(STAMPS)/scripts.status
+
+# Both sign-off runs and the project's own checks on levels already
+# built.
 signoff-run:
 	status=0; \
-	signoff run signoff/xcor_part.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_part || status=1; \
-	signoff run signoff/xcor_tile.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
+	signoff run signoff/xcor_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_part || status=1; \
+	signoff run signoff/xcor_tile.toml -j 14 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
 # Checks of the project's own join here: a scripts/*.mk adds its
