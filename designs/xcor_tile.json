@@ -66,7 +66,9 @@
       "+test=hresetn",
       "+test=rst_n",
       "+test=config",
-      "+test=carries"
+      "+test=carries",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=sk_edge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -650,6 +650,33 @@ The reference model applies the rule when its option ``eco_flag_window`` is
 set, and ``tb/gen_cases.py --eco`` writes the vectors of the ECO runs to
 ``tests/cases/eco_<run>/``.
 
+The ECO runs of the testbench are listed below with the clauses that they
+exercise. Every image that a run dumps is read, at least over its power
+statistics, committed-frame counters and header.
+
+======================  =======================================================  ===================
+Run                     Checks                                                   Clauses
+======================  =======================================================  ===================
+eco_flags               the flags run under the rule: coinciding flags, flags    I-7.1, I-7.3
+                        in consecutive frames, flags of single subbands, bursts
+                        at a frame edge
+eco_single_flag         one flag with kept frames ``n - 1`` and ``n + 3``, a     I-7.1, I-7.2, I-7.3
+                        flag in one subband of another input, ``hresetn``
+                        inside both windows
+eco_flag_spacing        two flags one, two, three and four frames apart, one     I-7.1, I-7.2
+                        pair on each input
+eco_last_frame          flags in the last three frames of an integration that    I-7.2, I-7.3
+                        a strobe ends, carried into the next under a new SK
+                        window
+eco_frame_limit         flags in the last frames of integrations that            I-7.3
+                        ``MAX_FRAMES`` ends, alone and together with a strobe
+eco_core_reset          ``rst_n`` with both held flags of an input set, then     I-7.3
+                        flags in frames 0 and 1 after it
+eco_short_integrations  one window through a discarded integration of two        I-7.3
+                        frames and a dumped one of one frame, which holds zero
+                        for the dropped input
+======================  =======================================================  ===================
+
 16 Verification
 ===============
 
@@ -683,6 +710,11 @@ rst_n     ``rst_n`` alone while an image is written and while it is owned,
 config    configurations applied at integration boundaries, ``CFG_PENDING``,
           the comparison edges of the SK window and the thresholds
 carries   carries through the 16-bit chunks of the statistics adders
+power_up  the core running from a random simulator state with ``rst_n``
+          high, then its first reset, ``hresetn`` released after it, an
+          image
+sk_edge   an SK test just past ``SK_HIGH``, decided by a carry that bits 16
+          and 17 of the compare stop
 ========  ===================================================================
 
 The workload run measures 16.00 samples per cycle: every sample of its frames
