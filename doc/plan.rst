@@ -720,6 +720,29 @@ sk_edge   an SK test just past ``SK_HIGH``, decided by a carry that bits 16
 The workload run measures 16.00 samples per cycle: every sample of its frames
 reaches a checked image, and the tile never stalls.
 
+The sign-off's mutants that survive these runs are listed below with the
+reason that no run of the bench reaches them. No run deposits a value inside
+the design, because the mutant and gate-level builds are flat netlists.
+
+=====  =========  ==============================================================
+Level  Mutant     Why it survives
+=====  =========  ==============================================================
+part   0          bit 15 of a committed-frame count: 32,768 frames, about 30 ms
+                  of simulation
+part   13         reset value of ``plan_cycle``: only block ends before frame 0
+                  move, and frame 0's first flush drops those sums; it shows
+                  only if ``ctl_frame_start`` leaves its 1,024-cycle period
+part   16         ``scheduled`` kept through reset: every reset that the tile
+                  gives the partition lasts at least two edges and clears it
+part   18         ``shift_next`` one cycle late for one product: the shadow
+                  chain still shifts before the flush; off-period frame starts
+                  only
+part   90         filter history kept through reset: refilled long before word
+                  128, where frame 0 starts
+tile   3          frame counter bit past 512 frames: about 0.48 ms of
+                  simulation, and the counter cannot be written over AHB-Lite
+=====  =========  ==============================================================
+
 16.2 Project Checks
 -------------------
 
