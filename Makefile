@@ -5,3 +5,4 @@
 include flow/flow.mk
 include ci.mk
 include handoff.mk
+-include eco/*.mk
