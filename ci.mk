@@ -30,14 +30,20 @@ ci-layout:
 ci-model:
 	python3 -m pytest -q model/test_model.py
 	python3 tb/gen_cases.py --check
+	python3 tb/gen_cases.py --check --eco
 
 # ==================================================================
 # Design, bench, coverage and mutants at both levels
 # ==================================================================
 
+# The ECO level follows the partition's, on the patched copy of the
+# sources.
 ci-function-part:
 	signoff run signoff/xcor_part.toml --only lock,design,bench,coverage,mutants \
 	    --out build/ci/part-function -j $(CI_CORES)
+	$(MAKE) eco-sources
+	signoff run signoff/xcor_part_eco.toml --only design,bench,coverage,mutants \
+	    --out build/ci/part-eco-function -j $(CI_CORES)
 
 ci-function-tile:
 	signoff run signoff/xcor_tile.toml --only lock,design,bench,coverage,mutants \

@@ -250,3 +250,10 @@ report-tile:
 balance-tile:
 	$(ORFS_TILE) run RUN_SCRIPT=flow/xcor_tile/balance.tcl REPORT_STAGE=$(STAGE) \
 	    RUN_LOG_NAME_STEM=balance_$(STAGE)
+
+# Worst ten paths at SS (setup) and FF (hold) into named units of the
+# routed partition, for example UNIT_PATHS="u_commit u_bank_ctrl".
+UNIT_PATHS ?= u_commit u_bank_ctrl
+
+unit-paths-part:
+	$(ORFS_PART) run RUN_SCRIPT=flow/scripts/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths UNIT_PATHS="$(UNIT_PATHS)"
