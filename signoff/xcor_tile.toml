@@ -73,9 +73,12 @@ driver = "BUFx4_ASAP7_75t_R"
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The banks inside the partitions are drawn from the kit's own LEF,
+# pins included, rather than from the partition's abstract.
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 
 [[macro]]
 name = "xcor_part"
