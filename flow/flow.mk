@@ -89,7 +89,7 @@ route-tile:
 # Sizes up every driver over its slew limit and repairs hold to
 # REPAIR_HOLD_MARGIN (ps, set in each level's config.mk), both on the
 # flow's extraction of the routed database; then the final report and
-# GDS follow again. The database before the repair stays as
+# GDS follow again, unless nothing changed. The database before the repair stays as
 # repair_start.odb beside its parasitics.
 PART_RESULTS = $(PART_BUILD)/results/asap7/xcor_part/base
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/xcor_tile/base
@@ -97,24 +97,27 @@ TILE_RESULTS = $(TILE_BUILD)/results/asap7/xcor_tile/base
 .PHONY: repair-part repair-tile vt-swap-tile
 
 repair-part:
+	rm -f $(PART_RESULTS)/repair.unchanged
 	cp $(PART_RESULTS)/6_1_fill.odb $(PART_RESULTS)/repair_start.odb
 	cp $(PART_RESULTS)/6_final.spef $(PART_RESULTS)/repair_start.spef
 	$(ORFS_PART) run RUN_SCRIPT=flow/scripts/repair.tcl RUN_LOG_NAME_STEM=repair
-	$(ORFS_PART) do-6_report do-gds
+	if [ ! -f $(PART_RESULTS)/repair.unchanged ]; then $(ORFS_PART) do-6_report do-gds; fi
 
 # Drivers over their slew limit take faster threshold flavours of the
 # same cell on the routed database, with no new routing.
 vt-swap-tile:
+	rm -f $(TILE_RESULTS)/vt_swap.unchanged
 	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/swap_start.odb
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/swap_start.spef
 	$(ORFS_TILE) run RUN_SCRIPT=flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap
-	$(ORFS_TILE) do-6_report do-gds
+	if [ ! -f $(TILE_RESULTS)/vt_swap.unchanged ]; then $(ORFS_TILE) do-6_report do-gds; fi
 
 repair-tile:
+	rm -f $(TILE_RESULTS)/repair.unchanged
 	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/repair_start.odb
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/repair_start.spef
 	$(ORFS_TILE) run RUN_SCRIPT=flow/scripts/repair.tcl RUN_LOG_NAME_STEM=repair
-	$(ORFS_TILE) do-6_report do-gds
+	if [ ! -f $(TILE_RESULTS)/repair.unchanged ]; then $(ORFS_TILE) do-6_report do-gds; fi
 
 # ==================================================================
 # Sign-off

@@ -9,8 +9,8 @@
 # missed. Drivers over their slew limit are sized up within their
 # family, and with REPAIR_HOLD_MARGIN set, hold is repaired to that
 # margin. The endpoints come from this timing alone. With nothing to
-# mend the database is written back untouched; otherwise the changed
-# cells are legalized, their nets routed again and fill put back.
+# mend the database is left as it is; otherwise the changed cells are
+# legalized, their nets routed again and fill put back.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -78,12 +78,11 @@ if {[info exists ::env(REPAIR_HOLD_MARGIN)] && $::env(REPAIR_HOLD_MARGIN) ne ""}
     puts [format "repair: worst hold slack %.1f ps against a margin of %s ps" $worst_hold $::env(REPAIR_HOLD_MARGIN)]
 }
 
-# Nothing to mend: the routed database goes on as it is.
+# Nothing to mend: the routed database and its final views stand,
+# and flow.mk skips the final report and GDS.
 if {![dict size $violators] && !$hold_short} {
+    close [open $::env(RESULTS_DIR)/repair.unchanged w]
     puts "repair: nothing to change"
-    write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-    puts "repair: written $::env(RESULTS_DIR)/6_1_fill.odb"
     exit
 }
 

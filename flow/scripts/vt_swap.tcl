@@ -115,6 +115,13 @@ foreach inst [$block getInsts] {
 }
 puts "vt_swap: $renamed instances renamed"
 
+# With nothing swapped or renamed the routed database and its final
+# views stand, and flow.mk skips the final report and GDS.
+if {!$swapped && !$renamed} {
+    close [open $::env(RESULTS_DIR)/vt_swap.unchanged w]
+    puts "vt_swap: nothing changed"
+    exit
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "vt_swap: written $::env(RESULTS_DIR)/6_1_fill.odb"
