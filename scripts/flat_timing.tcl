@@ -243,7 +243,11 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 foreach {name delay} {setup max hold min} {
     set wns [worst_slack -$delay]
     set tns [total_negative_slack -$delay]
-    set end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+    # One path comes back per path group, so the worst is picked here.
+    set end ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        if {$end eq "" || [$path slack] < [$end slack]} { set end $path }
+    }
     set where [expr {$end eq "" ? "" : " at [get_full_name [$end pin]]"}]
     item $name [expr {$wns >= 0}] [format "WNS %.1f ps, TNS %.1f ps%s" $wns $tns $where] \
         "negative $name slack in $mode at $corner"
