@@ -25,6 +25,12 @@ flat-3  both levels, flat       flat timing      +78.4   0    -0.2     --       
 part-8  xcor_part, delay cells  sign-off (PASS)  +6.9    0    +2.2     0         0       8,809
 tile-5  xcor_tile, part-8       sign-off (FAIL)  +100.0  0    -4.0     0         1,924   71,132
 flat-4  both levels, flat       flat timing      +39.8   0    -4.0     --        --      --
+flat-5  tile-5 and part-8       flat timing      +39.8   0    -4.0     --        --      --
+part-9  xcor_part, budgets      sign-off (PASS)  +29.3   0    +3.0     0         0       8,803
+tile-6  xcor_tile, part-9       sign-off (FAIL)  +27.8   0    -39.8    0         1,924   70,843
+flat-6  both levels, flat       flat timing      -40.7   -41  -27.8    --        --      --
+drc-1   xcor_tile (tile-5)      DRC, stopped     --      --   --       --        --      --
+eco-1   xcor_part_eco           bench, mutants   --      --   --       --        --      --
 ======  ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -57,3 +63,12 @@ against it, which closes tile-4's clock slew and slew misses but misses hold
 at FF by 4.0 ps on one register-file input, and run flat-4 across both. The tile's area
 is the design area that the flow reports, partitions included. The tile's placement figure of r01 was taken against the
 86.4 x 216 um partition, before the tile's own clock tree.
+
+``closure.rst`` records the runs of the closure work: run flat-5 (flat timing
+across tile-5 and part-8 that measures the earliest tile-side launch into each
+partition input and the port reference of flat timing), run part-9 (the
+partition with hold budgets, SIGNOFF PASS), run tile-6 (the tile with its
+register files clocked at the leaf depth, built against views of part-9's
+global-route database, judged before its post-route repair had finished), run
+flat-6 across tile-6 and part-9, run drc-1 (a DRC-only run with the banks'
+kit LEF, stopped) and run eco-1 (the late ECO's bench, coverage and mutants).

@@ -1,17 +1,17 @@
 name,figure,value
 xcor_part,bench_samples_per_cycle,16
-xcor_part,cell_area_um2,7363.61
+xcor_part,cell_area_um2,7358.83
 xcor_part,core_area_um2,16661.1
 xcor_part,die_area_um2,16796.2
 xcor_part,excepted_endpoints,0
 xcor_part,exceptions,2
-xcor_part,hold_slack_ns,0.002169
+xcor_part,hold_slack_ns,0.003036
 xcor_part,period_ns,0.909
-xcor_part,power_mw,51.1223
-xcor_part,setup_slack_ns,0.00689
+xcor_part,power_mw,51.1088
+xcor_part,setup_slack_ns,0.029301
 xcor_part,synth_cells,49582
 xcor_part,timed_endpoints,30930
-xcor_part,wire_length_um,200130
+xcor_part,wire_length_um,200014
 xcor_tile,bench_samples_per_cycle,16
 xcor_tile,cell_area_um2,2790.47
 xcor_tile,core_area_um2,107990
