@@ -385,9 +385,9 @@ if {$corner eq "SS"} {
 # at the first cell inside, less the partition's mean clock arrival,
 # must be at least that budget. FLAT_HOLD_BUDGET_PS gives the budgets
 # as port group and ps pairs, the first match binding. The ADC lane
-# and the scan inputs keep no budget and are only listed.
+# keeps no budget and is only listed.
 set hold_budget_ps [setting FLAT_HOLD_BUDGET_PS \
-    {ct_in 15 sk_flag 25 cfg_threshold 25 sk_flag_valid 40 dump_req 40 ctl_* 60 rst_n 90}]
+    {ct_in 15 scan_in 15 sk_flag 25 cfg_threshold 25 sk_flag_valid 40 dump_req 40 ctl_* 60 rst_n 90}]
 set table [open $out/hold_budget.tsv w]
 puts $table "partition\tport\tcell_pin\tedge\toutside_min_ps\tbudget_ps"
 array unset earliest

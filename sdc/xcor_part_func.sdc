@@ -72,10 +72,17 @@ set_output_delay {*}$outside -min   0 $boundary_outputs
 # these figures after the partition's mean clock arrival, three
 # quarters of the earliest launch that flat timing measured at FF
 # (run flat-5). Hold repair inside stops there and the tile repairs
-# what its tree and wires leave short. The ADC lane and the scan
-# inputs keep 0 ps, because some of them come from the tile's ports
-# with no register between.
-set_input_delay  {*}$outside -min   0 [get_ports {adc_data* scan_in*}]
+# what its tree and wires leave short. The ADC lane keeps 0 ps: it
+# comes from the tile's ports with no register between, and the ADC's
+# own hold is the tile's port budget. The scan inputs also come from
+# the tile's ports, but hold on them matters only in shift, so the
+# tile repairs them from its ports: 15 ps is three quarters of the
+# earliest arrival at u_part1 to u_part3 (23.3 ps, run flat-5), and
+# the tile delays u_part0's (-20.0 ps). At 0 ps the partition put one
+# or two HB4xp67 on each scan input (run part-9), 406.8 and 421.1 ps
+# inside at u_part2 and u_part3 against the 364 ps share (run flat-6).
+set_input_delay  {*}$outside -min   0 [get_ports adc_data*]
+set_input_delay  {*}$outside -min  15 [get_ports scan_in*]
 set_input_delay  {*}$outside -min  15 [get_ports ct_in*]
 set_input_delay  {*}$outside -min  25 [get_ports {sk_flag* cfg_threshold*}]
 set_input_delay  {*}$outside -min  40 [get_ports {sk_flag_valid dump_req}]

@@ -55,7 +55,8 @@ set boundary_inputs [get_ports {rst_n adc_data* ct_in* ctl_* cfg_threshold* sk_f
 set boundary_outputs [get_ports {ct_out* sk_sum* dump_data* dump_valid scan_out*}]
 
 set_input_delay  {*}$outside -max 6000 $boundary_inputs
-set_input_delay  {*}$outside -min    0 [get_ports {adc_data* scan_in*}]
+set_input_delay  {*}$outside -min    0 [get_ports adc_data*]
+set_input_delay  {*}$outside -min   15 [get_ports scan_in*]
 set_input_delay  {*}$outside -min   15 [get_ports ct_in*]
 set_input_delay  {*}$outside -min   25 [get_ports {sk_flag* cfg_threshold*}]
 set_input_delay  {*}$outside -min   40 [get_ports {sk_flag_valid dump_req}]

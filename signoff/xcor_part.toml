@@ -42,7 +42,7 @@ driver   = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.0, 0.545]
+input_ns = [0.015, 0.545]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -82,9 +82,15 @@ output_ns = [0.0, 0.545]
 load_ff   = 4.0
 
 [[timing.port]]
-name     = ["adc_data*", "scan_in*"]
+name     = "adc_data*"
 modes    = ["shift"]
 input_ns = [0.0, 6.0]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.015, 6.0]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

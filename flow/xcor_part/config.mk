@@ -72,8 +72,11 @@ export HOLD_SLACK_MARGIN = 15
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
 # Post-route hold (make repair-part) from the flow's routed timing,
-# as at the tile.
-export REPAIR_HOLD_MARGIN = 2
+# as at the tile. At 2 ps, run part-9's sign-off read +3.0 ps at FF
+# on the ADC inputs, where the flow's extraction reads about 5 ps
+# better than sign-off's, and flat timing reads hold inside the block
+# 4 to 6 ps worse than the block alone: 8 ps keeps that margin.
+export REPAIR_HOLD_MARGIN = 8
 
 # ==================================================================
 # Routing
