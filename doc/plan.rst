@@ -574,12 +574,19 @@ Inputs               Earliest (ps)    Budget (ps)
 ``dump_req``         58.8             40
 ``ctl_*``            81.2             60
 ``rst_n``            126.4            90
+``scan_in``          23.3             15
 ===================  ===============  ===========
 
-The ADC lane and the scan inputs keep a least delay of 0 ps. Some of them come
-from the tile's ports with no register between, and the earliest ADC arrival
-falls 21.6 ps before u_part0's mean clock arrival. Flat timing checks every
-budget at both corners.
+The ADC lane keeps a least delay of 0 ps: it comes from the tile's ports with no
+register between, its earliest arrival falls 21.6 ps before u_part0's mean clock
+arrival, and the ADC's own hold is the tile's port budget. The scan inputs also
+come from the tile's ports with no register between, and hold on them matters
+in shift. Until run part-9 they kept 0 ps as well, so the partition put one or
+two HB4xp67 on each, and their inside share came to 406.8 and 421.1 ps at
+u_part2 and u_part3 against 364 ps (run flat-6). Their budget is now three
+quarters of the earliest arrival at u_part1 to u_part3 (23.3 ps at u_part1); the
+tile delays u_part0's inputs, whose earliest arrival is 20.0 ps before the mean
+clock, from its own ports. Flat timing checks every budget at both corners.
 
 14 Power
 ========

@@ -12,9 +12,15 @@ synth = "build/eco/xcor_part_synth/results/asap7/xcor_part/base/1_2_yosys.v"
 odb   = "build/eco/xcor_part/results/asap7/xcor_part/base/6_final.odb"
 gds   = "build/eco/xcor_part/results/asap7/xcor_part/base/6_final.gds"
 
+# make eco-part leaves the old cone's gates in place (they drive
+# nothing once the copied cone feeds the changed registers), so no
+# cell of the signed-off database moves or goes. The spare flops that
+# take the new registers stay in place under the registers' names.
 [frozen]
-start = "build/xcor_part/results/asap7/xcor_part/base/6_final.odb"
-keep  = ["pins", "pin_order", "outline", "placement"]
+start  = "build/xcor_part/results/asap7/xcor_part/base/6_final.odb"
+keep   = ["pins", "pin_order", "outline", "placement"]
+except = ["spare_sdfhx1_*"]
+reason = "make eco-part gives the spare flops that hold flagged_last and flagged_before_last the registers' names, so that equivalence matches them by name; each stays where it was placed"
 
 # ==================================================================
 # Modes
@@ -48,7 +54,7 @@ driver   = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.0, 0.545]
+input_ns = [0.015, 0.545]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -88,9 +94,15 @@ output_ns = [0.0, 0.545]
 load_ff   = 4.0
 
 [[timing.port]]
-name     = ["adc_data*", "scan_in*"]
+name     = "adc_data*"
 modes    = ["shift"]
 input_ns = [0.0, 6.0]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.015, 6.0]
 driver   = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -345,9 +345,19 @@ proc nearest {list_name point} {
 # Edits
 # ==================================================================
 
-# Fill leaves before the edits, and the global router follows every
-# change from here on.
-remove_fillers
+# Fill cells leave before the edits, and the global router follows
+# every change from here on. remove_fillers is not used, because it
+# takes the decap cells (also CORE SPACER) with the fill, and the
+# router would then see other surroundings than at the first route.
+set fill_masters $::env(FILL_CELLS)
+set fill_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+        odb::dbInst_destroy $inst
+        incr fill_count
+    }
+}
+puts "eco: $fill_count fill cells removed"
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -564,8 +574,14 @@ foreach name $changed {
 # Sweep
 # ==================================================================
 
-# Gates of the old cones that drive nothing any more go, back to the
-# registers and ports; a net left without pins goes with them.
+# Gates of the old cones that drive nothing any more stay where they
+# are, unless ECO_SWEEP is 1: the frozen placement of the partition's
+# ECO sign-off counts a removed cell as moved, and its exceptions
+# would then have to name one synthesis run's gate numbers. With
+# ECO_SWEEP = 1 they go, back to the registers and ports, and a net
+# left without pins goes with them. Their inputs stay on nets that
+# the signed-off database already loaded them with.
+
 proc has_loads {net} {
     if {[llength [$net getBTerms]]} {
         return 1
@@ -579,7 +595,7 @@ proc has_loads {net} {
 }
 
 set swept {}
-set pending $old_nets
+set pending [expr {[info exists ::env(ECO_SWEEP)] && $::env(ECO_SWEEP) eq "1" ? $old_nets : {}}]
 while {[llength $pending]} {
     set pending [lassign $pending net_name]
     set net [$block findNet $net_name]
@@ -797,6 +813,97 @@ foreach name $created {
         }
     }
 }
+
+# Wires of other nets on the lower layers that pass over a new cell
+# or a used spare can leave its pins without access, and the router
+# then ends with shorts it cannot clear (42 markers in the first full
+# run). Those nets lose their wires as well, clock nets aside, so that
+# the signed-off tree keeps its wiring.
+set clear_layers {M1 M2 M3}
+set margin [ord::microns_to_dbu 0.1]
+set bucket [ord::microns_to_dbu 5.0]
+set boxes {}
+set grid [dict create]
+set patch_insts [lmap name $created {$block findInst $name}]
+dict for {cell inst} $gate_inst {
+    lappend patch_insts $inst
+}
+dict for {name inst} $register_inst {
+    if {[dict exists $new_registers $name]} {
+        lappend patch_insts $inst
+    }
+}
+foreach inst [lsort -unique $patch_insts] {
+    set box [$inst getBBox]
+    set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $corners x1 y1 x2 y2
+    for {set gx [expr {$x1 / $bucket}]} {$gx <= $x2 / $bucket} {incr gx} {
+        for {set gy [expr {$y1 / $bucket}]} {$gy <= $y2 / $bucket} {incr gy} {
+            dict lappend grid "$gx,$gy" [llength $boxes]
+        }
+    }
+    lappend boxes $corners
+}
+
+proc over_patch {x1 y1 x2 y2} {
+    if {$x1 > $x2} {
+        lassign [list $x2 $x1] x1 x2
+    }
+    if {$y1 > $y2} {
+        lassign [list $y2 $y1] y1 y2
+    }
+    for {set gx [expr {$x1 / $::bucket}]} {$gx <= $x2 / $::bucket} {incr gx} {
+        for {set gy [expr {$y1 / $::bucket}]} {$gy <= $y2 / $::bucket} {incr gy} {
+            if {![dict exists $::grid "$gx,$gy"]} continue
+            foreach index [dict get $::grid "$gx,$gy"] {
+                lassign [lindex $::boxes $index] bx1 by1 bx2 by2
+                if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set decoder [odb::dbWireDecoder]
+set cleared 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $touched [$net getName]]} continue
+    $decoder begin $wire
+    set layer ""
+    set last {}
+    set hit 0
+    while {!$hit} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set last {}
+        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$layer in $clear_layers} {
+                if {$last eq {}} {
+                    set last $point
+                }
+                set hit [over_patch {*}$last {*}$point]
+            }
+            set last $point
+        } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        }
+    }
+    if {$hit} {
+        dict set touched [$net getName] 1
+        incr cleared
+    }
+}
+puts "eco: $cleared nets pass over the new cells and spares and are routed again"
 
 # Every net whose pins changed loses its wires and is routed again.
 set rerouted 0
