@@ -31,6 +31,7 @@ ci-model:
 	python3 -m pytest -q model/test_model.py
 	python3 tb/gen_cases.py --check
 	python3 tb/gen_cases.py --check --eco
+	$(MAKE) --no-print-directory check-handoff-cases
 
 # ==================================================================
 # Design, bench, coverage and mutants at both levels

@@ -47,3 +47,23 @@ eco-layout-part:
 	    ECO_NETLIST=$(ECO_PART_RESULTS)/eco_netlist.tcl
 	$(ORFS_ECO) do-gds
 	$(MAKE) abstract-part PART_BUILD=$(ECO_PART_BUILD) PART_RTL="$(ECO_PART_RTL)"
+
+# ==================================================================
+# Tile
+# ==================================================================
+
+# The tile keeps its routed database: the database, netlist, DEF and
+# parasitics are copied, and only the GDS is streamed again, with the
+# ECO partition's layout inside.
+ECO_TILE_BUILD   ?= build/eco/xcor_tile
+ECO_TILE_RESULTS  = $(ECO_TILE_BUILD)/results/asap7/xcor_tile/base
+
+.PHONY: eco-tile
+
+eco-tile:
+	rm -rf $(ECO_TILE_BUILD)
+	mkdir -p $(ECO_TILE_RESULTS)
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc \
+	    $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v \
+	    $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef $(ECO_TILE_RESULTS)/
+	$(ORFS_TILE) WORK_HOME=$(ECO_TILE_BUILD) PART_BUILD=$(ECO_PART_BUILD) do-gds

@@ -12,6 +12,9 @@ from check_report import Report, run
 
 RESULTS = "build/xcor_{0}/results/asap7/xcor_{0}/base"
 
+# Netlist that declares the ports of each stage's database
+STAGES = {"3_place": "1_2_yosys.v", "6_final": "6_final.v"}
+
 
 def group_of(name):
     if re.match(r"^adc\d?_data\[", name):
@@ -70,15 +73,14 @@ def pin_rows(block):
     return rows
 
 
-def write_level(report, level, out):
-    results = RESULTS.format(level)
-    path = f"{results}/3_place.odb"
+def write_level(report, level, results, stage, out):
+    path = f"{results}/{stage}.odb"
     top = f"xcor_{level}"
     print(f"{top}  {path} ({ndb.file_stamp(path)})")
     block = ndb.load_block(path)
     rows = pin_rows(block)
     placed = {row["name"] for row in rows}
-    missing = [name for name in netlist_ports(f"{results}/1_2_yosys.v", top) if name not in placed]
+    missing = [name for name in netlist_ports(f"{results}/{STAGES[stage]}", top) if name not in placed]
     target = os.path.join(out, f"{top}_pins.csv")
     with open(target, "w", newline="") as text:
         writer = csv.DictWriter(text, fieldnames=["group", "name", "edge", "x_um", "y_um", "layer"])
@@ -95,13 +97,17 @@ def main():
     parser = argparse.ArgumentParser(prog="pin_order")
     parser.add_argument("--level", choices=("part", "tile", "both"), default="both")
     parser.add_argument("--out", default="build/handoff")
+    parser.add_argument("--part-results", default=RESULTS.format("part"))
+    parser.add_argument("--tile-results", default=RESULTS.format("tile"))
+    parser.add_argument("--stage", choices=sorted(STAGES), default="3_place")
     args = parser.parse_args()
+    results = {"part": args.part_results, "tile": args.tile_results}
 
     os.makedirs(args.out, exist_ok=True)
     report = Report("pin_order", {"both": "xcor_part xcor_tile"}.get(args.level, f"xcor_{args.level}"))
     for level in ("part", "tile"):
         if args.level in (level, "both"):
-            write_level(report, level, args.out)
+            write_level(report, level, results[level], args.stage, args.out)
     return report.finish()
 
 

@@ -5,11 +5,17 @@
 include = ["signoff/xcor_tile.limits.toml", "signoff/xcor_tile.faults.toml"]
 design  = "designs/xcor_tile_eco.json"
 
-# [frozen] and [files]: set by the flow
+# The released tile's synthesis and database, copied by make
+# eco-tile, with the GDS streamed again around the ECO partition
 [files]
 synth = "build/xcor_tile/results/asap7/xcor_tile/base/1_2_yosys.v"
-odb   = "build/xcor_tile/results/asap7/xcor_tile/base/6_final.odb"
-gds   = "build/xcor_tile/results/asap7/xcor_tile/base/6_final.gds"
+odb   = "build/eco/xcor_tile/results/asap7/xcor_tile/base/6_final.odb"
+gds   = "build/eco/xcor_tile/results/asap7/xcor_tile/base/6_final.gds"
+
+# The ECO changes nothing of the tile but the partition inside it.
+[frozen]
+start = "build/xcor_tile/results/asap7/xcor_tile/base/6_final.odb"
+keep  = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # ==================================================================
 # Modes
