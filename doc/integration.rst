@@ -1,66 +1,387 @@
-=================================================
+==============================================
 Lyndon-XCOR Correlator Tile: Integration Notes
-=================================================
+==============================================
 
-1 Deliverables
-==============
-
-The tile is handed to chip integration as one hard block with its partition
-inside. ``make handoff`` collects the views below into ``build/handoff/`` from
-the routed databases. Each view is rebuilt from the repository by ``make``, and
-none is committed.
-
-=====================  ===========================================================
-View                   Content
-=====================  ===========================================================
-GDS                    ``xcor_tile.gds`` with the partition's layout merged in,
-                       ``xcor_part.gds`` on its own
-LEF                    abstract of the tile and of the partition, pins and
-                       obstructions
-Liberty                timing views of the tile and of the partition at the slow,
-                       typical and fast corners, each written in a session of its
-                       own
-Netlist                routed netlists of both levels (``6_final.v``)
-SPEF                   parasitics of both levels at each corner, as extracted by the
-                       sign-off run
-SDC                    ``sdc/xcor_tile_func.sdc``, ``sdc/xcor_tile_shift.sdc`` and the
-                       partition's two files, which carry its port budgets
-Pin orders             ``xcor_tile_pins.csv`` and ``xcor_part_pins.csv``: name, edge
-                       and position of every pin, ADC and fabric pins included
-=====================  ===========================================================
-
-2 Clocks and Resets
-===================
-
-``clk`` must be delivered to the tile's north-centre pin with the tile's
-input budgets of the specification (ADC lanes 410 ps, ``dump_strobe`` 455 ps,
-minimum 0). ``hclk`` is asynchronous to it, and the AHB-Lite ports and ``irq``
-are budgeted 1.0 ns of the 2.0 ns period outside the tile. ``rst_n`` may be
-asserted at any time and is synchronized inside. ``hresetn`` must be deasserted
-synchronously to ``hclk``, as AMBA requires, because it resets the ``hclk``
-flops directly.
-
-3 Floorplan Keep-Out
-====================
-
-The 20 x 20 um corner at the tile's north-east holds no cell and no wire below
-M8. It is reserved for the chip's process and thermal monitor, which may route
-on M8 and M9 only where the tile's power mesh leaves room.
-
-4 Power
+1 Block
 =======
 
-The tile's supplies are VDD and VSS on an M8 and M9 mesh over the whole tile,
-the keep-out included. The IR-drop figures assume bumps at the points listed in
-``signoff/xcor_tile.toml`` and 3 mW for each SRAM. The tile's share of the drop is
-2.5% and the partition's 0.5%, so the chip's own grid must add no drop beyond
-the bump.
+The tile ``xcor_tile`` is one hard block of 389.664 x 278.37 um in ASAP7. Four
+instances of the hardened partition ``xcor_part`` (86.4 x 194.4 um, ``u_part0``
+to ``u_part3``) stand in one row along its south edge, and a band of top logic
+with the three dump SRAMs runs along its north edge. Each partition holds four
+banks. Tile signals are routed up to M7 and its supplies up to M9, while the
+partition stays on M1 to M6. The core clock ``clk`` runs at 1.1 GHz and the
+fabric clock ``hclk`` at 500 MHz. The ports, registers and protocols are those
+of Lyndon-XCOR Correlator Tile: Interface, sections I-1 to I-6.
 
-5 Test
-======
+The partition is signed off (SIGNOFF PASS, run part-9). The tile is not. Run
+tile-6 was judged before its post-route repair and misses hold, so the tile
+figures below describe a database that will be built again.
 
-In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) the tile has 17 chains at
-10 ns, ``scan_in[16:0]`` on the west edge and ``scan_out[16:0]`` on the east edge
-below the keep-out. Chains 0 to 15 run through the partitions, 16 through the
-``hclk`` flops. Because the ASAP7 scan flop has only an inverted output, the
-chains invert. The polarity of each chain is in the scan shift report.
+2 Views
+=======
+
+``make handoff`` (``handoff.mk``) collects the views of both levels from the
+routed databases and from the sign-off runs' extraction. The released build
+goes to ``build/handoff/released/`` and the flag-window ECO build of section 11
+to ``build/handoff/eco/``, each with the file set below. Every view is rebuilt
+from the repository, and none is committed.
+
+=============  ================================  ==============================================
+View           Files                             Content
+=============  ================================  ==============================================
+GDS            ``xcor_tile.gds``,                layout, the tile's with the partition's
+               ``xcor_part.gds``                 merged in
+LEF            ``xcor_tile.lef``,                abstract with pins and obstructions
+               ``xcor_part.lef``
+Liberty        ``xcor_<level>_slow.lib``,        timing model at the slow, typical and fast
+               ``_typical.lib``, ``_fast.lib``   corners, without derates
+Netlist        ``xcor_tile.v``, ``xcor_part.v``  routed netlist
+SPEF           ``xcor_<level>_SS.spef``,         parasitics as the sign-off run extracted
+               ``_TT.spef``, ``_FF.spef``        them
+SDC            ``xcor_<level>_func.sdc``,        constraints by mode, copies of ``sdc/``
+               ``xcor_<level>_shift.sdc``
+Port budgets   ``xcor_part_port_budgets.csv``    the partition's port budgets, one row per
+                                                 port pattern
+Pin orders     ``xcor_tile_pins.csv``,           group, name, edge, position and layer of
+               ``xcor_part_pins.csv``            every pin
+=============  ================================  ==============================================
+
+Each Liberty corner is written in a session of its own, because with several
+corners loaded every view would get the slow clock-to-output and hide hold at
+the level above. The views carry no derate and no source latency, so the
+integrator applies its own. The SDC files take their port reference from
+``at_mean_arrival``, which they source from the sign-off tool's installation
+(``/opt/signoff/sdc.tcl``), so they are read as they stand only where that
+tool is installed. The logs of the view sessions and of the pin order are kept
+in ``build/handoff/logs/``.
+
+3 Tile Ports and Timing
+=======================
+
+The tile's port budgets are the specification's (``signoff/xcor_tile.limits.toml``)
+for the ADC lanes, the dump strobe and the AHB-Lite slave, and the project's
+(``signoff/xcor_tile.toml``) for the fabric reset and the scan ports.
+``sdc/xcor_tile_func.sdc`` and ``sdc/xcor_tile_shift.sdc`` apply them. Every
+delay is counted from the mean clock arrival at the tile's own registers, so the
+tile's clock insertion delay is part of the reference. The budgets assume a
+``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output.
+
+The functional budgets are given below as the largest and least delay outside
+the tile.
+
+==================================  ===  ========  ===========  ===========  =============
+Ports                               Dir  Clock     Max (ps)     Min (ps)     Set by
+==================================  ===  ========  ===========  ===========  =============
+``adc0_data`` to ``adc3_data``      in   ``clk``   410          0            specification
+``dump_strobe``                     in   ``clk``   455          0            specification
+``ahb_hsel``, ``ahb_haddr``,        in   ``hclk``  1,000        0            specification
+``ahb_htrans``, ``ahb_hwrite``,
+``ahb_hsize``, ``ahb_hwdata``,
+``ahb_hready``
+``ahb_hreadyout``, ``ahb_hresp``,   out  ``hclk``  1,000        0            specification
+``ahb_hrdata``, ``irq``
+``hresetn``                         in   ``hclk``  1,000        0            project
+``scan_in[15:0]``                   in   ``clk``   182          0            project
+``scan_out[15:0]``                  out  ``clk``   182          0            project
+``scan_in[16]``                     in   ``hclk``  1,000        0            project
+``scan_out[16]``                    out  ``hclk``  1,000        0            project
+==================================  ===  ========  ===========  ===========  =============
+
+Chains 0 to 15 keep only 20% of the core period outside, because they cross
+the whole tile from the west edge and are static in this mode.
+``test_mode`` and ``scan_en`` are held at 0. ``rst_n`` is asynchronous and is
+described in section 4.
+
+In shift mode both clocks run at 10 ns and ``test_mode`` and ``scan_en`` are
+held at 1. Every data port then keeps 6,000 ps outside (60% of the period) with
+a least delay of 0, on ``clk`` for the ADC lanes, ``dump_strobe`` and chains 0 to
+15, and on ``hclk`` for the AHB-Lite ports, ``hresetn``, ``irq`` and chain 16.
+
+Both modes carry 27 ps of setup and 8 ps of hold uncertainty on each clock and
+a derate of 5%, early and late, on cells and nets.
+
+4 Clocks and Resets
+===================
+
+The clocks and resets of the tile are listed below. Their pins are in the
+tables of section 6.
+
+===========  ====================================  =======================================
+Name         Kind                                  Figure
+===========  ====================================  =======================================
+``clk``      core clock, north edge, centre        909 ps in ``func``, 10 ns in ``shift``
+``hclk``     fabric clock, north edge, west end    2.0 ns in ``func``, 10 ns in ``shift``
+``rst_n``    core reset, asynchronous assertion    synchronized inside, 909 ps bound
+``hresetn``  fabric reset, synchronous             AHB-Lite input budget on ``hclk``
+===========  ====================================  =======================================
+
+``clk`` and ``hclk`` are asynchronous, and the chip's constraints must treat them
+so. Inside the tile every crossing passes a synchronizer, the held configuration
+word or the two-clock dump SRAMs, and is bounded to one core period without a
+hold check.
+
+``rst_n`` may be asserted at any time. Its path from the port is bounded to one
+core period and carries no hold check, and it is released through the reset
+synchronizer, which delivers it to the partitions as a synchronous reset. In
+shift mode ``test_mode`` bypasses the synchronizer and ``rst_n`` must be held
+static. ``hresetn`` resets the ``hclk`` flops directly as a synchronous reset,
+so it must be deasserted synchronously to ``hclk``, as AMBA requires. A reset of
+either domain alone acts as the Interface's section I-5 states.
+
+5 Partition Budgets
+===================
+
+5.1 Derivation
+--------------
+
+Every partition port except the ADC lane, the clock and the test controls is
+registered on both sides of the boundary. Of the 909 ps period the partition
+takes 40% (364 ps) between its register and the pin, and the tile takes the
+other 60% (545 ps), the clock-to-output of its station register and the top wire
+included. The ADC lane has no tile register. It gets the tile's 410 ps input
+budget plus about 40 ps of top wire, 450 ps in all, which leaves 459 ps inside.
+All budgets count from the mean clock arrival at the partition's registers. The
+tile's tree is balanced against the insertion delay that the partition's views
+publish, so the tile's stations and the partition's registers are clocked
+together.
+
+Hold has budgets of its own. A registered input cannot change before the tile
+register that launches it has been clocked and its clock-to-output and wire have
+passed, so each registered input carries a least input delay, and hold repair
+inside the partition works only down to it. The tile repairs whatever its own
+tree and wires leave short. Each budget is three quarters of the earliest arrival
+that flat timing measured at FF in run flat-5, rounded down to 5 ps, and the
+plan (Lyndon-XCOR Correlator Tile: The Plan, section 13) lists the measured
+arrivals. The scan inputs take three quarters of the earliest arrival at
+u_part1 to u_part3. The scan inputs of u_part0 arrive 20.0 ps before its mean
+clock (run flat-5), so the tile's own hold repair must delay them from the
+tile's ports.
+
+5.2 Budgets
+-----------
+
+The partition's budgets in functional mode are given below as delays outside
+the partition, and the least delay of an input is its hold budget. They are set
+in ``sdc/xcor_part_func.sdc`` and in the ``[[timing.port]]`` entries of
+``signoff/xcor_part.toml``, from which the hand-off's
+``xcor_part_port_budgets.csv`` is written.
+
+=============================================  ===  ========  =============  ===========
+Ports                                          Dir  Max (ps)  Inside (ps)    Min (ps)
+=============================================  ===  ========  =============  ===========
+``adc_data``                                   in   450       459            0
+``ct_in``                                      in   545       364            15
+``scan_in``                                    in   545       364            15
+``sk_flag``, ``cfg_threshold``                 in   545       364            25
+``sk_flag_valid``, ``dump_req``                in   545       364            40
+``ctl_frame_start``, ``ctl_dump``              in   545       364            60
+``rst_n``                                      in   545       364            90
+``ct_out``, ``sk_sum``, ``sk_sum_valid``,      out  545       364            0
+``dump_data``, ``dump_valid``, ``scan_out``
+=============================================  ===  ========  =============  ===========
+
+In shift mode (``sdc/xcor_part_shift.sdc``) every boundary port keeps 6,000 ps
+of the 10 ns period outside, and the least input delays are those of the table,
+because the same tile registers launch.
+
+5.3 Flat-Timing Proof
+---------------------
+
+The budgets are proved in flat, extracted timing across both levels.
+``make flat-timing`` (``scripts/flat.mk``) runs ``scripts/flat_timing.tcl`` in
+four sessions, ``func`` and ``shift`` at SS and at FF, one corner per session.
+Each session links the tile's routed netlist with the four partitions flat,
+reads both levels' parasitics and the tile's constraints, and measures the mean
+clock arrival at each partition's registers. The tile's port delays are counted
+from the tile register nearest the tile's own mean, as in the tile's own timing.
+The banks get the same 10% derate as in the partition's constraints. Each
+session then judges these items:
+
+- ``budget/<partition>/<port>``, at SS: the inside share of each port, counted
+  from the first or last cell inside to the partition's mean clock arrival with
+  the 27 ps setup uncertainty, must not exceed the budget of section 5.2.
+- ``hold_budget/<partition>/<port>``, at both corners: the earliest arrival at
+  the first cell inside, less the partition's mean clock arrival, must be at
+  least the hold budget.
+- ``top_to_partition``, ``partition_to_top`` and ``adc_to_partition``: the
+  worst setup and hold slack of the paths across the boundary.
+
+The latest results are those of run flat-6, across run tile-6 before its
+post-route repair and run part-9. The flow's extraction of the tile stood in
+for its sign-off parasitics, because the tile's sign-off run was still going.
+
+================================  ===================================  ================================
+Item                              Requirement                          Run flat-6
+================================  ===================================  ================================
+Port budgets, SS                  inside share within the budget       62 of 64 met
+Hold budgets, FF and SS           earliest arrival at least the        32 of 32 met
+                                  budget
+Setup across the boundary, SS     slack at least 0                     -40.7 ps, ``scan_in[12]`` into
+                                                                       u_part3's first scan flop
+Hold across the boundary, FF      slack at least 0                     -27.8 ps, u_part0 into corner-
+                                                                       turn station S1
+================================  ===================================  ================================
+
+Two budgets are broken in run flat-6: ``scan_in`` of u_part2 at 406.8 ps and of
+u_part3 at 421.1 ps inside, against 364 ps. The partition of run part-9 still
+kept a least input delay of 0 ps on its scan inputs, so its hold repair put one
+or two HB4xp67 on each. The setup miss is the same path, made worse by run
+tile-6's late tree. Every budget of the registered inputs is met, with
+``cfg_threshold`` at 358.9 ps inside at worst. The 32 hold budgets are those of the registered
+inputs. The 15 ps ``scan_in`` budget came after run flat-6 and has not been
+judged by a partition run or by flat timing yet.
+
+The hold misses across the boundary come from run tile-6's tree, which was built
+against views of the partition's global-route database and clocks the tile's
+registers 40 to 60 ps after the partitions' at FF. Flat timing after the tile's
+repair, and flat timing with the tile's sign-off parasitics, have not been run.
+
+6 Pin Order
+===========
+
+The pins of both levels are fixed in the floorplan and do not move after it.
+The tables are generated by ``scripts/pin_tables.py`` (``make pin-tables``) from
+the pin-order CSVs, and ``make check-pin-tables`` fails when the committed tables
+differ from the CSVs. ``PIN_TABLE_CSV`` names the folder of the CSVs, by default
+``build/handoff``, which holds those written from the placed databases, and
+``build/handoff/released`` for a hand-off. Bus bits that follow each other on one
+edge and layer are shown as one range, with the positions of its first and last
+bit. Positions are pin centres from the block's south-west corner.
+
+6.1 Tile
+--------
+
+The ADC lanes enter at the south edge, each below its partition. The clocks,
+resets, dump strobe and AHB-Lite slave are on the north edge, the scan inputs
+and test controls on the west edge and the scan outputs on the east edge, below
+the keep-out.
+
+.. include:: pins_tile.rst
+
+6.2 Partition
+-------------
+
+Every partition port is on the north edge except the ADC lane, which enters at
+the south.
+
+.. include:: pins_part.rst
+
+7 Floorplan Keep-Out
+====================
+
+The 20 x 20 um corner at the tile's north-east (x = 369.664 to 389.664 um,
+y = 258.37 to 278.37 um) holds no cell and no wire below M8 (none in run
+tile-6). It is reserved for the chip's process and thermal monitor,
+which may route on M8 and M9 only where the tile's supply mesh leaves room,
+because the M8 and M9 meshes cover the keep-out too.
+
+8 Power
+=======
+
+The tile has one supply pair, VDD and VSS. The partition grid is M1 and M2 rails
+with M5 and M6 straps, and its supply pins are on M6. The tile adds M7 straps
+north-south, which stop at the keep-out, and M8 and M9 meshes over the whole
+tile. The tile's M8 straps lie over the partitions' M6 pins.
+
+The tile is fed on M9 at bumps. Sign-off models each rail's bumps on a
+43.2 um grid in both directions, the VSS grid offset by 10.8 um east and 21.6 um
+north of the VDD grid. Each bump feeds its rail's M9 strap under its 16 um pad at
+three points 5.4 um apart (``[power]`` in ``signoff/xcor_tile.toml``). The bump
+centres are given below.
+
+=====  ========================  ======================  =====
+Rail   x (um)                    y (um)                  Bumps
+=====  ========================  ======================  =====
+VDD    16.308 to 361.908, 9      21.6 to 237.6, 6 rows   54
+       columns
+VSS    27.108 to 372.708, 9      43.2 to 259.2, 6 rows   54
+       columns
+=====  ========================  ======================  =====
+
+Static IR drop is at most 3% per rail. Because the drops of the two levels add
+at every partition cell, the limit is split into 0.5% inside a partition and
+2.5% at the tile. The tile carries the larger share, because its feed through
+M9 and M8 dominates while a partition is fed over its M6 pins a few microns
+from every cell. The figures hold for bumps at the modelled points, so the
+chip's own grid must add no drop beyond the bump. The measured drops are given
+below, the sum by ``make ir-sum``.
+
+==========  =====  ======  ======  ================================
+Level       Limit  VDD     VSS     Run
+==========  =====  ======  ======  ================================
+Partition   0.5%   0.41%   0.39%   part-9
+Tile        2.5%   2.40%   2.36%   tile-6, before its repair
+Sum         3%     2.81%   2.75%   part-9 and tile-6
+==========  =====  ======  ======  ================================
+
+Sign-off's workload power at the typical corner is 51.1 mW per partition (run
+part-9) and 231.2 mW for the whole tile (run tile-5, the latest tile run that
+records it).
+
+9 Estimated Figures
+===================
+
+The banks (``fakeram7_128x64``, four in each partition) and the dump register
+files (``fakeregfile_128x64``, three in the tile) have a typical Liberty view
+only, and both levels' flows use it at every corner. Neither sign-off
+configuration gives them a view of its own. Their ``[[macro]]`` entries name
+only the simulation models in ``sim/``, and at the tile the kit's LEF for the
+banks, so sign-off reads the kit's typical view too. The figures below rest on
+that view and are estimates.
+
+- Timing at SS and FF of every path into or out of an SRAM. Both levels' SDC
+  files give the SRAMs twice the 5% derate (0.90 early, 1.10 late on cell
+  delay), the partition's for the banks and the tile's for the register files,
+  and flat timing gives the banks the same.
+- Any arc of the slow and fast Liberty views that passes an SRAM, which holds
+  the SRAM's typical timing and, like every arc of the views, no derate.
+- The power of every SRAM, which is its typical view's plus 3 mW per instance
+  that both levels' limits add (``[power]``), and with it the power and IR-drop
+  figures of section 8.
+
+10 Test
+=======
+
+In shift mode the tile has 17 chains at 10 ns, ``scan_in[16:0]`` on the west edge
+and ``scan_out[16:0]`` on the east edge. Chains 0 to 15 each pass through one
+partition chain with a share of the tile's ``clk`` flops, and chain 16 holds the
+``hclk`` flops. No chain mixes clocks. Every ASAP7 scan flop has an inverted
+output only, so the polarity of a chain depends on the build. The scan-shift
+check (``make own-scan-shift``) reports the length and polarity of every chain,
+and the test patterns must take them from the build that is handed off.
+
+11 Flag Window ECO
+==================
+
+The ECO revision drops a flagged input from the flagged frame and the next two
+frames, as Lyndon-XCOR Correlator Tile: Interface, section I-7 specifies and the
+plan's section 15.1 designs it. Only the partition's commit logic changes.
+``xcor_commit`` gains two registers per input, ``flagged_last`` and
+``flagged_before_last``, eight flops in all, which take the spare flops placed
+beside the commit logic. The partition's outline, pins and pin order are
+unchanged, and so are the ports and registers seen from outside.
+
+The ECO build is made from the released databases in two steps.
+
+- ``make eco-part`` (``eco/eco_part.mk``) synthesizes the patched partition,
+  finds the changed registers by comparing its netlist with the released one,
+  copies their cones into the routed partition database, routes the nets that
+  they touch and writes the GDS and views.
+- ``make eco-tile`` copies the tile's routed database, netlist, DEF and
+  parasitics unchanged and streams its GDS again with the ECO partition's
+  layout inside.
+
+Each ECO sign-off (``signoff/xcor_part_eco.toml``, ``signoff/xcor_tile_eco.toml``)
+starts from the released database and holds it frozen: the partition's pins, pin
+order, outline and placement (the spare flops keep their places under the new
+registers' names), and the tile's netlist, placement, clock tree, pins, pin order
+and outline. ``make handoff`` writes the ECO side with the same file set as the
+released side and compares the pin orders and outlines of the two.
+
+The ECO therefore changes the GDS of both levels and the partition's netlist,
+parasitics and timing views. The tile's database, and with it its netlist, LEF
+and pins, is that of the released build, and its Liberty views of the ECO side
+are written against the ECO partition's views. The figures of the ECO build
+(cells added, nets routed again, timing) are not final, and they are recorded
+with its runs in ``runs/``.
