@@ -277,6 +277,15 @@ puts "eco: [llength $cone] cone gates ($masters), [dict size $leaves] cone input
 # Spares
 # ==================================================================
 
+# A spare gate serves a cone gate of the same function in any drive or
+# threshold flavour, since the pins are named alike.
+proc function_of {master} {
+    if {[regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master -> base]} {
+        return $base
+    }
+    return $master
+}
+
 # An unused spare drives nothing and has every data input on a tie
 # cell's net.
 proc tie_net {net} {
@@ -316,7 +325,7 @@ foreach inst [$block getInsts] {
     if {[dict get $kind kind] eq "register"} {
         lappend spare_flops $inst
     } else {
-        dict lappend spare_gates $master $inst
+        dict lappend spare_gates [function_of $master] $inst
     }
 }
 puts "eco: unused spares: [llength $spare_flops] flops,\
@@ -501,6 +510,10 @@ proc new_cell {master point} {
 }
 set cell_count 0
 
+# A spare farther than this from a gate's loads would cost more wire
+# than a new cell beside them.
+set spare_reach [ord::microns_to_dbu [expr {[info exists ::env(ECO_SPARE_REACH_UM)] ? $::env(ECO_SPARE_REACH_UM) : 20}]]
+
 set gate_inst [dict create]
 foreach cell [lreverse $cone] {
     set master [dict get $cell_master $cell]
@@ -524,13 +537,19 @@ foreach cell [lreverse $cone] {
         incr y [lindex $point 1]
     }
     set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-    if {[dict exists $spare_gates $master] && [llength [dict get $spare_gates $master]]} {
-        set candidates [dict get $spare_gates $master]
-        set inst [nearest candidates $point]
-        dict set spare_gates $master $candidates
-        $inst setDoNotTouch 0
-        lappend used_spares [$inst getName]
-    } else {
+    set function [function_of $master]
+    set inst ""
+    if {[dict exists $spare_gates $function] && [llength [dict get $spare_gates $function]]} {
+        set candidates [dict get $spare_gates $function]
+        set spare [nearest candidates $point]
+        if {[distance [centre $spare] $point] <= $spare_reach} {
+            set inst $spare
+            dict set spare_gates $function $candidates
+            $inst setDoNotTouch 0
+            lappend used_spares [$inst getName]
+        }
+    }
+    if {$inst eq ""} {
         set inst [new_cell $master $point]
     }
     dict set gate_inst $cell $inst
@@ -634,12 +653,14 @@ while {[llength $pending]} {
 
 # The patch's nets run between the old registers and the spare flops,
 # much farther than synthesis sized their drivers for. On placement
-# estimates, a net over 80% of its slew or capacitance limit at any
+# estimates, a net over 60% of its slew or capacitance limit at any
 # corner is mended as the post-route repair does: a new driver is
 # sized up within its family, and a driver that was there before (a
 # register, or a spare flop) hands the patch's loads to a new buffer
-# beside it, so that its own nets stay as they were.
-set load_share 0.8
+# beside it, so that its own nets stay as they were. At 80%, routed
+# slews at SS came out up to 5% over the limit on four pins (a spare
+# flop's output across 90 um of the patch, run eco-2).
+set load_share 0.6
 set isolation_buffer BUFx2_ASAP7_75t_R
 
 proc family_of {master_name} {
@@ -812,6 +833,13 @@ foreach name $created {
             dict set touched [$net getName] 1
         }
     }
+}
+
+# A trial can stop here, to judge the patch's cells and places without
+# a detailed route.
+if {[info exists ::env(ECO_STOP_AFTER_PLACE)] && $::env(ECO_STOP_AFTER_PLACE) eq "1"} {
+    puts "eco: stopped after placement"
+    exit
 }
 
 # Wires of other nets on the lower layers that pass over a new cell
