@@ -185,8 +185,24 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/repair
 # of a u_sk_decision register in every repair of run tile-2. That net
 # loses its wires too and the router starts again, at most three
 # times; any other error stops the stage.
+#
+# The router takes the flow's own arguments (via-in-pin layers, PDN
+# via repair, end iteration). Without them, run tile-7's repair read
+# 219 violations after its first pass over 8 rerouted nets and spent
+# 40 minutes on each further pass.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1
+
 set tries 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1}} err]} {
+while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} err]} {
     incr tries
     if {$tries > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
         error "repair: detailed routing failed: $err"
