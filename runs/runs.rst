@@ -31,6 +31,12 @@ tile-6  xcor_tile, part-9       sign-off (FAIL)  +27.8   0    -39.8    0        
 flat-6  both levels, flat       flat timing      -40.7   -41  -27.8    --        --      --
 drc-1   xcor_tile (tile-5)      DRC, stopped     --      --   --       --        --      --
 eco-1   xcor_part_eco           bench, mutants   --      --   --       --        --      --
+tile-7  xcor_tile, part-9 rtd   sign-off (OPEN)  +96.6   0    -0.68    0         1,924   --
+part-10 xcor_part, scan budget  detailed route   +44.0   --   --       0         0       --
+flat-7  tile-7 and part-10      flat timing      +28.0   0    -0.7     --        --      --
+flat-8  tile-7 and part-9       flat timing      -6.6    -7   -0.7     --        --      --
+eco-2   xcor_part_eco, part-9   sign-off, part   +23.8   --   +8.9     --        0       --
+eco-3   xcor_part_eco, part-9   detailed route   --      --   --       --        --      --
 ======  ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -72,3 +78,12 @@ register files clocked at the leaf depth, built against views of part-9's
 global-route database, judged before its post-route repair had finished), run
 flat-6 across tile-6 and part-9, run drc-1 (a DRC-only run with the banks'
 kit LEF, stopped) and run eco-1 (the late ECO's bench, coverage and mutants).
+
+``routed_views.rst`` records run tile-7 (the tile's tree built against run
+part-9's routed views, judged by sign-off without its post-route repair),
+run part-10 (the partition with a hold budget on ``scan_in``, routed only),
+runs flat-7 and flat-8, and runs eco-2 and eco-3 (the late ECO on run
+part-9's database; eco-2's sign-off was stopped after 16 checks and eco-3's
+route by the out-of-memory killer). Run part-10's and eco-2's figures are the
+flow's own reports; the build folders of runs tile-7 to eco-3 were lost with
+the machine they ran on.

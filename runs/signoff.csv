@@ -5,24 +5,24 @@ xcor_part,core_area_um2,16661.1
 xcor_part,die_area_um2,16796.2
 xcor_part,excepted_endpoints,0
 xcor_part,exceptions,2
-xcor_part,hold_slack_ns,0.003036
+xcor_part,hold_slack_ns,0.004306
 xcor_part,period_ns,0.909
-xcor_part,power_mw,51.1088
-xcor_part,setup_slack_ns,0.029301
+xcor_part,power_mw,51.1082
+xcor_part,setup_slack_ns,0.044619
 xcor_part,synth_cells,49582
 xcor_part,timed_endpoints,30930
-xcor_part,wire_length_um,200014
+xcor_part,wire_length_um,199917
 xcor_tile,bench_samples_per_cycle,16
-xcor_tile,cell_area_um2,2790.47
+xcor_tile,cell_area_um2,2795.42
 xcor_tile,core_area_um2,107990
 xcor_tile,die_area_um2,108471
 xcor_tile,excepted_endpoints,762
 xcor_tile,exceptions,14
-xcor_tile,hold_slack_ns,-0.003982
+xcor_tile,hold_slack_ns,-0.000676
 xcor_tile,max_delays_ns,0.909
 xcor_tile,period_ns,0.909
-xcor_tile,power_mw,231.232
-xcor_tile,setup_slack_ns,0.100007
+xcor_tile,power_mw,231.239
+xcor_tile,setup_slack_ns,0.096598
 xcor_tile,synth_cells,14323
 xcor_tile,timed_endpoints,14851
-xcor_tile,wire_length_um,184828
+xcor_tile,wire_length_um,184394

@@ -13,41 +13,46 @@ AHB-Lite slave on a 500 MHz fabric clock.
 
 ![Routed tile](runs/xcor_tile_routed.png)
 
-The routed tile (389.664 x 278.37 um, run tile-6 before its post-route
-repair), drawn from its GDS by `flow/scripts/layout_png.py` with the top
-level's own wires only: M2 grey, M3 green, M4 orange, M6 red, M7 purple (the
-north-south M7 supply straps every 2.7 um dominate the picture). The four
-partitions stand along the south edge, the band of top logic with the three
-dump SRAMs above them, and the keep-out is the empty square at the north-east
-corner.
+The routed tile (389.664 x 278.37 um, run tile-7), drawn from its GDS by
+`flow/scripts/layout_png.py` with the top level's own wires only: M2 grey, M3
+green, M4 orange, M6 red, M7 purple (the north-south M7 supply straps every
+2.7 um dominate the picture). The four partitions stand along the south edge,
+the band of top logic with the three dump SRAMs above them, and the keep-out
+is the empty square at the north-east corner.
 
 ## Status
 
 Not signed off. The figures below come from the runs named in
-`runs/runs.rst`. Runs part-9 and tile-6 took the flow of commits `f537812` to
-`1500ce8` (the hold budgets, the register-file clock fix and the post-route
-repair) from the netlists and placements of runs part-8 and tile-5. The RTL
-is that of the freeze.
+`runs/runs.rst`, made with the flow of commit `a3e0292`. Run tile-7 took run
+tile-6's netlist and placement, and run part-9 run part-8's. The RTL is that
+of the freeze.
 
-- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-9): setup +29.3 ps at SS
-  (run part-8: +6.9 ps), hold +3.0 ps at FF on an ADC input, utilization 53.2%
-  against the 54% target.
-- `xcor_tile` (run tile-6) is routed and was judged by `signoff` before its
-  post-route repair: `SIGNOFF FAIL xcor_tile (not signed off): 28 passed;
-  failed: record; open: drc, slack`. Setup +27.8 ps; hold -39.8 ps at SS and
-  -22.0 ps at FF on 54 and 166 endpoints; the record check failed because the
-  run was made without `--record` and its figures moved from run tile-5's.
-  Clocks, electrical, IR (2.40%), LVS, equivalence and the levels check pass. The tile's tree was built against
-  views of the partition's global-route database, which clocked the tile's own
-  registers 40 to 60 ps after the partitions' at FF, so the paths from the
-  partitions into the tile lost hold; `make repair-tile` found 227 such
-  endpoints (worst -39.8 ps), and the out-of-memory killer stopped the routing
-  of its 183 delay cells beside the sign-off run. `make signoff` builds the
-  tile against the routed views only, and the next tile is built that way.
-- Flat timing (run flat-6, before that repair): 62 of 64 partition port budgets
-  met (run flat-4: 54), all 32 hold budgets met; `scan_in` of u_part2 and
-  u_part3 still over the 364 ps inside share; hold short into the tile as
-  above.
+- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-9): setup +29.3 ps at SS,
+  hold +3.0 ps at FF on an ADC input, utilization 53.2% against the 54% target.
+  Run part-9 was judged before the scan inputs got their 15 ps hold budget;
+  the budget only relaxes its hold checks.
+- `xcor_tile` (run tile-7, built against run part-9's routed views and judged
+  without its post-route repair) reads `SIGNOFF OPEN xcor_tile` (every miss stands in `signoff/pending`):
+  setup +96.6 ps at SS, hold +18.2 ps at SS, IR 2.40%, LVS, equivalence,
+  electrical, clocks and the levels check pass. One hold endpoint at FF
+  misses by 0.68 ps (`u_dump_buffer/write_data[60]` into `u_dump_ram2`, a
+  register file with typical-only views). Run tile-6 missed on 227 endpoints
+  by up to 39.8 ps. The post-route repair found 4 endpoints (-5.3 ps on the
+  flow's extraction), but its detailed route of 8 nets read 219 violations and
+  took about 40 minutes a pass, so it was stopped twice and the run was judged
+  as swapped for slew.
+- Flat timing across runs tile-7 and part-9 (run flat-8): setup -6.6 ps at SS
+  on `scan_in[12]` into u_part3, `scan_in` of u_part2 and u_part3 over the
+  364 ps inside share (393.6 and 442.0 ps), hold -0.7 ps at FF on the miss
+  above, and u_part0's scan inputs under their new hold budget (9.9 ps against
+  15). Every other port budget and hold budget is met. Against run part-10
+  (scan-input budget, not yet signed off), run flat-7 leaves one budget 1.8 ps
+  over and the same two hold items.
+- The late ECO on run part-9's database (run eco-2) routed clean. Its sign-off,
+  stopped for memory after 16 checks, passed frozen, slack, LVS and 10 more,
+  and failed electrical on four slew pins up to 5% over at SS. The script now
+  buffers earlier and uses spare gates; its next run (eco-3) was stopped by the
+  out-of-memory killer.
 
 RTL freeze: the RTL is frozen at commit `5ef3b54`. Later changes to the design
 go through the ECO flow. The outlines (partition 86.4 x 194.4 um, tile
@@ -59,31 +64,30 @@ word matched the model, 16.00 samples per cycle), coverage and mutants at both
 levels in CI, both levels routed to GDS, the partition's whole sign-off and
 utilization, the partition hold budgets and their flat-timing check, the
 register-file clock depth, a post-route hold repair that takes its endpoints
-from the routed timing (no pin names in the configuration), flat-timing port
-references that match the tile's own timing, and the late ECO's specification,
-model, RTL patch (`eco/`) and bench (10 runs, every image word matched the
-model; the 7 flag runs fail on the released RTL), with coverage and mutants at
-the ECO level in CI.
+from the routed timing, flat-timing port references that match the tile's own
+timing, a tile tree balanced against the routed partition (within 14 ps at FF),
+the late ECO's specification, model, RTL patch (`eco/`) and bench (10 runs)
+with coverage and mutants at the ECO level in CI, `make eco-part` routed on the
+signed-off partition, `make eco-tile`, `make handoff` with its pin-order and
+outline compare (seen failing on 7 bad cases, in CI), and the integration
+notes.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- Tile sign-off on a repaired database built against the routed partition
-  views (the next `make signoff`).
-- Flat timing: the `scan_in` budgets of u_part2 and u_part3 (inside share up to
-  421.1 ps against 364), which need a hold budget on `scan_in` and a new
-  partition run; the tile's hold into the partitions' outputs after the repair.
-- The partition's hold margin at FF (+3.0 ps on ADC inputs, against +12.8 ps in
-  run part-7): the flow's extraction reads those paths about 5 ps better than
-  sign-off; a higher post-route margin for the partition is not yet judged.
-- Tile DRC, M4.W.3 (`tool:` row): run tile-6's sign-off gave the banks the
-  kit's LEF, and the 1,924 markers remained. `make own-bank-pads` stands in
-  (1,924 of 1,924 on a bank supply pin).
+- The tile's last hold endpoint: the post-route repair's router on the tile
+  (cause of its 219 violations not yet known), or a threshold swap of the
+  launching register, which needs no routing.
+- Partition run part-10 (scan-input budget, 8 ps post-route margin): routed,
+  not yet repaired, given views or signed off; then the tile repaired against
+  its views, so that flat timing meets the scan-input budgets.
+- The ECO build's whole sign-off, the tile's ECO sign-off, flat timing across
+  the ECO build, `make handoff` on both builds, and release 1.0.
+- Tile DRC, M4.W.3 (`tool:` row): 1,924 markers remain with the banks' kit LEF.
+  `make own-bank-pads` stands in (1,924 of 1,924 on a bank supply pin).
 - Six surviving mutants, listed with their reasons in the plan's verification
   section.
-- The late ECO on the database: `make eco-part` (`eco/eco_part.mk`,
-  `flow/scripts/eco_part.tcl`) is written and was first run on run part-8's
-  database; its sign-off, the tile's ECO sign-off, the hand-off views and
-  release 1.0 are open.
+- `make signoff` from an empty build folder, with its wall time and peak
+  memory: not yet run end to end.
 
 ## Targets and results
 
@@ -93,21 +97,21 @@ rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +29.3 ps setup, +3.0 ps hold (FF); tile +27.8 ps setup, -39.8 ps hold before its repair; flat (before the tile's repair) -40.7 ps setup at SS on one scan input, -27.8 ps hold at FF | part-9, tile-6, flat-6 |
-| Fabric clock | 2.0 ns | met; the tile's worst setup slack over both clocks is +27.8 ps | tile-6 |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +29.3 ps setup, +3.0 ps hold (FF); tile +96.6 ps setup, -0.68 ps hold at FF on one endpoint; flat -6.6 ps setup at SS on one scan input, -0.7 ps hold at FF | part-9, tile-7, flat-8 |
+| Fabric clock | 2.0 ns | met; the tile's worst setup slack over both clocks is +96.6 ps | tile-7 |
 | Samples per cycle without stall | 16 | 16.00 | bench `workload` |
-| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% (29 of 30), ECO level 86.7% / 95.0% | part-9, tile-6, eco-1 |
-| Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile 99.6% / 98.3%, ECO level 99.4% / 97.3% | part-9, tile-6, eco-1 |
+| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% (29 of 30), ECO level 86.7% / 95.0% | part-9, tile-7, eco-1 |
+| Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile 99.6% / 98.3%, ECO level 99.4% / 97.3% | part-9, tile-7, eco-1 |
 | SLVT share of cells | at most 25% | 16.6% partition, 19.1% tile, routed | part-9, tile-6 |
 | Partition utilization, routed | 54% | 53.2% | part-9 |
 | Channels between partitions | at most 12 um | 10.08 um | tile-6 |
 | Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-6 |
 | Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-6 |
-| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-9, tile-6 |
+| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-9, tile-6; tile-7 2.40% |
 | Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-6 |
 | Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-6 |
-| Partition budgets in flat timing | met | 62 of 64 met (`scan_in` of u_part2 and u_part3, up to 421.1 ps against 364); hold budgets 32 of 32 | flat-6 |
-| Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,922 placed), and 13,407 top, 1.1 times | part-9, tile-6 |
+| Partition budgets in flat timing | met | 62 of 64 met (`scan_in` of u_part2 and u_part3, 393.6 and 442.0 ps against 364); hold budgets 31 of 32 (u_part0 `scan_in` 9.9 ps against 15) | flat-8 |
+| Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,922 placed), and 13,407 top, 1.1 times | part-9, tile-7 |
 
 The cell limit is the `signoff` command's ceiling of 1.5 times the size basis
 in the limits, which for the partition is the 54,000 cells of the `cells` key
