@@ -70,7 +70,7 @@ proc family_of {master_name} {
 }
 
 set violators [slew_violators]
-puts "repair: [dict size $violators] driver pins over their slew limit"
+puts "repair: [dict size $violators] pins over their slew limit"
 set hold_short 0
 if {[info exists ::env(REPAIR_HOLD_MARGIN)] && $::env(REPAIR_HOLD_MARGIN) ne ""} {
     set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -93,12 +93,36 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-set changed {}
+# The checker names the pins whose slew is over, loads as well as
+# drivers (run tile-8: 33 pins, most of them scan-enable loads of one
+# buffer), so each pin is taken to its net's driver and every driver is
+# sized up once, until all of its pins are within the share of their
+# limit.
+set drivers [dict create]
 dict for {pin_name figures} $violators {
-    lassign $figures limit slew
-    set pin [get_pins $pin_name]
-    set inst [$pin instance]
-    set inst_name [get_full_name $inst]
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts "repair: $pin_name is driven from a port, left as it is"
+        continue
+    }
+    dict lappend drivers [[$driver getInst] getName] [list $pin_name {*}$figures]
+}
+
+proc worst_share {pins} {
+    set worst 0.0
+    foreach item $pins {
+        lassign $item pin_name limit
+        set share [expr {[get_property [get_pins $pin_name] slew_max] / $limit}]
+        if {$share > $worst} { set worst $share }
+    }
+    return $worst
+}
+
+set changed {}
+dict for {inst_name pins} $drivers {
     set dbinst [$block findInst $inst_name]
     set from [[$dbinst getMaster] getName]
     set family [family_of $from]
@@ -107,16 +131,16 @@ dict for {pin_name figures} $violators {
         puts "repair: $inst_name ($from) has no family to size within, left as it is"
         continue
     }
+    set before [worst_share $pins]
     set chosen $from
     foreach candidate [lrange $family [expr {$start + 1}] end] {
         replace_cell $inst_name $candidate
         set chosen $candidate
-        set now [get_property $pin slew_max]
-        if {$now <= $slew_share * $limit} break
+        if {[worst_share $pins] <= $slew_share} break
     }
-    set now [get_property $pin slew_max]
-    puts [format "repair: %s %s -> %s, slew %.1f -> %.1f (limit %.1f)" $inst_name $from $chosen $slew $now $limit]
-    lappend changed $inst_name
+    puts [format "repair: %s %s -> %s for %d pins, worst slew %.2f -> %.2f of the limit" \
+        $inst_name $from $chosen [llength $pins] $before [worst_share $pins]]
+    if {$chosen ne $from} { lappend changed $inst_name }
 }
 
 # ==================================================================
