@@ -37,6 +37,9 @@ flat-7  tile-7 and part-10      flat timing      +28.0   0    -0.7     --       
 flat-8  tile-7 and part-9       flat timing      -6.6    -7   -0.7     --        --      --
 eco-2   xcor_part_eco, part-9   sign-off, part   +23.8   --   +8.9     --        0       --
 eco-3   xcor_part_eco, part-9   detailed route   --      --   --       --        --      --
+part-11 xcor_part, make signoff sign-off (PASS)  +44.6   0    +4.3     0         0       8,803
+tile-8  xcor_tile, make signoff sign-off (FAIL)  +95.3   0    +6.6     0         1,924   --
+flat-9  tile-8 and part-11      flat timing      +38.7   0    +5.0     --        --      --
 ======  ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -87,3 +90,6 @@ part-9's database; eco-2's sign-off was stopped after 16 checks and eco-3's
 route by the out-of-memory killer). Run part-10's and eco-2's figures are the
 flow's own reports; the build folders of runs tile-7 to eco-3 were lost with
 the machine they ran on.
+
+``signoff_run1.rst`` records the first ``make signoff`` from an empty build
+folder (runs part-11, tile-8 and flat-9).

@@ -13,16 +13,16 @@ xcor_part,synth_cells,49582
 xcor_part,timed_endpoints,30930
 xcor_part,wire_length_um,199917
 xcor_tile,bench_samples_per_cycle,16
-xcor_tile,cell_area_um2,2795.42
+xcor_tile,cell_area_um2,2806.94
 xcor_tile,core_area_um2,107990
 xcor_tile,die_area_um2,108471
 xcor_tile,excepted_endpoints,762
 xcor_tile,exceptions,14
-xcor_tile,hold_slack_ns,-0.000676
+xcor_tile,hold_slack_ns,0.006562
 xcor_tile,max_delays_ns,0.909
 xcor_tile,period_ns,0.909
-xcor_tile,power_mw,231.239
-xcor_tile,setup_slack_ns,0.096598
+xcor_tile,power_mw,231.132
+xcor_tile,setup_slack_ns,0.095271
 xcor_tile,synth_cells,14323
 xcor_tile,timed_endpoints,14851
-xcor_tile,wire_length_um,184394
+xcor_tile,wire_length_um,183084

@@ -13,7 +13,7 @@ AHB-Lite slave on a 500 MHz fabric clock.
 
 ![Routed tile](runs/xcor_tile_routed.png)
 
-The routed tile (389.664 x 278.37 um, run tile-7), drawn from its GDS by
+The routed tile (389.664 x 278.37 um, run tile-8), drawn from its GDS by
 `flow/scripts/layout_png.py` with the top level's own wires only: M2 grey, M3
 green, M4 orange, M6 red, M7 purple (the north-south M7 supply straps every
 2.7 um dominate the picture). The four partitions stand along the south edge,
@@ -22,37 +22,24 @@ is the empty square at the north-east corner.
 
 ## Status
 
-Not signed off. The figures below come from the runs named in
-`runs/runs.rst`, made with the flow of commit `a3e0292`. Run tile-7 took run
-tile-6's netlist and placement, and run part-9 run part-8's. The RTL is that
-of the freeze.
+Not signed off. The latest figures come from the first `make signoff` from an
+empty build folder, at commit `a3e0292` (runs part-11, tile-8 and flat-9,
+record `runs/signoff_run1.rst`); the layout picture is run tile-8.
 
-- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-9): setup +29.3 ps at SS,
-  hold +3.0 ps at FF on an ADC input, utilization 53.2% against the 54% target.
-  Run part-9 was judged before the scan inputs got their 15 ps hold budget;
-  the budget only relaxes its hold checks.
-- `xcor_tile` (run tile-7, built against run part-9's routed views and judged
-  without its post-route repair) reads `SIGNOFF OPEN xcor_tile` (every miss stands in `signoff/pending`):
-  setup +96.6 ps at SS, hold +18.2 ps at SS, IR 2.40%, LVS, equivalence,
-  electrical, clocks and the levels check pass. One hold endpoint at FF
-  misses by 0.68 ps (`u_dump_buffer/write_data[60]` into `u_dump_ram2`, a
-  register file with typical-only views). Run tile-6 missed on 227 endpoints
-  by up to 39.8 ps. The post-route repair found 4 endpoints (-5.3 ps on the
-  flow's extraction), but its detailed route of 8 nets read 219 violations and
-  took about 40 minutes a pass, so it was stopped twice and the run was judged
-  as swapped for slew.
-- Flat timing across runs tile-7 and part-9 (run flat-8): setup -6.6 ps at SS
-  on `scan_in[12]` into u_part3, `scan_in` of u_part2 and u_part3 over the
-  364 ps inside share (393.6 and 442.0 ps), hold -0.7 ps at FF on the miss
-  above, and u_part0's scan inputs under their new hold budget (9.9 ps against
-  15). Every other port budget and hold budget is met. Against run part-10
-  (scan-input budget, not yet signed off), run flat-7 leaves one budget 1.8 ps
-  over and the same two hold items.
-- The late ECO on run part-9's database (run eco-2) routed clean. Its sign-off,
-  stopped for memory after 16 checks, passed frozen, slack, LVS and 10 more,
-  and failed electrical on four slew pins up to 5% over at SS. The script now
-  buffers earlier and uses spare gates; its next run (eco-3) was stopped by the
-  out-of-memory killer.
+- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-11): setup +44.6 ps at
+  SS, hold +4.3 ps at FF, utilization 53.2%, IR 0.41%.
+- `xcor_tile` (run tile-8): `SIGNOFF FAIL xcor_tile`: setup +95.3 ps and hold
+  +6.6 ps are met, but 33 scan-enable pins in u_sk_decision are up to 370.8 ps
+  against the 320 ps slew limit, one clock pin reads 300.7 ps at TT only, and
+  DRC M4.W.3 stays a `tool:` row (1,924 markers; `make own-bank-pads` stands
+  in). The make stopped at the tile's post-route repair (a name lookup, fixed
+  in `d3d9331`); the tile was judged on the database before it.
+- Flat timing (run flat-9): setup +38.7 ps, hold +5.0 ps; 63 of 64 port
+  budgets and 29 of 32 hold budgets met.
+- The late ECO: specification, model, patch, bench, `make eco-part` (run eco-2
+  on run part-9, routed clean, sign-off stopped after 16 checks) and
+  `make eco-tile` are written; the ECO on run part-11, its sign-off, hand-off
+  and release 1.0 are open.
 
 RTL freeze: the RTL is frozen at commit `5ef3b54`. Later changes to the design
 go through the ECO flow. The outlines (partition 86.4 x 194.4 um, tile
@@ -74,20 +61,18 @@ notes.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The tile's last hold endpoint: the post-route repair's router on the tile
-  (cause of its 219 violations not yet known), or a threshold swap of the
-  launching register, which needs no routing.
-- Partition run part-10 (scan-input budget, 8 ps post-route margin): routed,
-  not yet repaired, given views or signed off; then the tile repaired against
-  its views, so that flat timing meets the scan-input budgets.
+- The tile's 33 scan-enable slew pins (the net needs splitting by buffering
+  before routing) and its one clock pin over the clock slew limit at TT.
+- The tile's hold to three partition hold budgets and one port budget of
+  u_part3 in flat timing.
 - The ECO build's whole sign-off, the tile's ECO sign-off, flat timing across
   the ECO build, `make handoff` on both builds, and release 1.0.
 - Tile DRC, M4.W.3 (`tool:` row): 1,924 markers remain with the banks' kit LEF.
   `make own-bank-pads` stands in (1,924 of 1,924 on a bank supply pin).
 - Six surviving mutants, listed with their reasons in the plan's verification
   section.
-- `make signoff` from an empty build folder, with its wall time and peak
-  memory: not yet run end to end.
+- `make signoff` end to end: its first run stopped at the tile's repair after
+  7,759 s at a peak of 18.8 GB.
 
 ## Targets and results
 
@@ -97,20 +82,20 @@ rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +29.3 ps setup, +3.0 ps hold (FF); tile +96.6 ps setup, -0.68 ps hold at FF on one endpoint; flat -6.6 ps setup at SS on one scan input, -0.7 ps hold at FF | part-9, tile-7, flat-8 |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +4.3 ps hold (FF); tile +95.3 ps setup, +6.6 ps hold; flat +38.7 ps setup, +5.0 ps hold | part-11, tile-8, flat-9 |
 | Fabric clock | 2.0 ns | met; the tile's worst setup slack over both clocks is +96.6 ps | tile-7 |
 | Samples per cycle without stall | 16 | 16.00 | bench `workload` |
 | Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% (29 of 30), ECO level 86.7% / 95.0% | part-9, tile-7, eco-1 |
 | Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile 99.6% / 98.3%, ECO level 99.4% / 97.3% | part-9, tile-7, eco-1 |
 | SLVT share of cells | at most 25% | 16.6% partition, 19.1% tile, routed | part-9, tile-6 |
-| Partition utilization, routed | 54% | 53.2% | part-9 |
+| Partition utilization, routed | 54% | 53.2% | part-11 |
 | Channels between partitions | at most 12 um | 10.08 um | tile-6 |
 | Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-6 |
 | Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-6 |
 | Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-9, tile-6; tile-7 2.40% |
 | Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-6 |
 | Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-6 |
-| Partition budgets in flat timing | met | 62 of 64 met (`scan_in` of u_part2 and u_part3, 393.6 and 442.0 ps against 364); hold budgets 31 of 32 (u_part0 `scan_in` 9.9 ps against 15) | flat-8 |
+| Partition budgets in flat timing | met | 63 of 64 met (u_part3 `sk_flag_valid` 374.3 ps against 364); hold budgets 29 of 32 (three inputs 10.5 to 14.5 ps against 15) | flat-9 |
 | Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,922 placed), and 13,407 top, 1.1 times | part-9, tile-7 |
 
 The cell limit is the `signoff` command's ceiling of 1.5 times the size basis
