@@ -143,7 +143,7 @@ signoff:
 	mkdir -p $(STAMPS)
 	start=$$(date +%s); \
 	( while true; do free -m | awk '/^Mem:/ {print $$3}' >> $(STAMPS)/memory.txt; sleep 60; done ) & sampler=$$!; \
-	$(MAKE) -j 2 tile-signoff; status=$$?; \
+	$(MAKE) -j 2 eco-signoff; status=$$?; \
 	kill $$sampler; \
 	echo "wall_s $$(( $$(date +%s) - start ))" > $(STAMPS)/resources.txt; \
 	echo "peak_used_mb $$(sort -n $(STAMPS)/memory.txt | tail -1)" >> $(STAMPS)/resources.txt; \
@@ -170,6 +170,35 @@ tile-signoff: tile-built part-signoff
 	signoff run signoff/xcor_tile.toml -j 14 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile; \
 	echo "xcor_tile $$?" > $(STAMPS)/tile.status
 	$(MAKE) -j1 -k signoff-scripts; echo "scripts $$?" > $(STAMPS)/scripts.status
+
+# The late ECO follows the released build: its detailed route waits
+# for the tile's, so that one router runs at a time, and goes beside
+# the tile's sign-off. Its sign-off, the tile's ECO build and sign-off
+# and flat timing across the tile and the ECO partition come last.
+ECO_FLAT_OUT = build/flat_eco
+
+.PHONY: eco-built eco-part-signoff eco-tile-signoff eco-signoff
+
+eco-built: tile-built
+	$(MAKE) -j1 eco-part; echo "eco-part $$?" > $(STAMPS)/eco_part.status
+
+eco-part-signoff: eco-built
+	signoff run signoff/xcor_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_part_eco; \
+	echo "xcor_part_eco $$?" > $(STAMPS)/part_eco.status
+
+eco-tile-signoff: eco-part-signoff tile-signoff
+	$(MAKE) -j1 eco-tile; echo "eco-tile $$?" > $(STAMPS)/eco_tile.status
+	signoff run signoff/xcor_tile_eco.toml -j 14 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile_eco; \
+	echo "xcor_tile_eco $$?" > $(STAMPS)/tile_eco.status
+	$(MAKE) -j1 flat-timing FLAT_OUT=$(ECO_FLAT_OUT) \
+	    FLAT_PART_NETLIST=$(ECO_PART_RESULTS)/6_final.v \
+	    FLAT_PART_PARASITICS=$(SIGNOFF_OUT)/xcor_part_eco/parasitics \
+	    FLAT_TILE_PARASITICS=$(SIGNOFF_OUT)/xcor_tile_eco/parasitics; \
+	echo "flat-eco $$?" > $(STAMPS)/flat_eco.status
+	python3 scripts/ir_sum.py --part $(SIGNOFF_OUT)/xcor_part_eco/report.json \
+	    --tile $(SIGNOFF_OUT)/xcor_tile_eco/report.json; echo "ir-sum-eco $$?" > $(STAMPS)/ir_eco.status
+
+eco-signoff: tile-signoff eco-tile-signoff
 
 # Both sign-off runs and the project's own checks on levels already
 # built.

@@ -110,6 +110,36 @@ set_max_delay 909 -from [get_clocks hclk] -to [get_clocks clk]  -ignore_clock_la
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# ==================================================================
+# Flow-only settings
+# ==================================================================
+
+# Neither reaches sign-off or flat timing, which run without the
+# flow's environment.
+#
+# FLOW_MAX_FANOUT: the flow's buffering splits nets of more loads.
+# In run tile-8 one scan-enable net of about 110 pins in
+# u_sk_decision, driven by a BUFx5 from placement, passed the 30%
+# slew margin on placement and global-route estimates and reached
+# 370.8 ps against the 320 ps limit after detailed routing; a BUFx24
+# in its place still read 0.99 of the limit, so its wire dominates.
+# Split into clusters, each driver has a short net.
+if {[info exists ::env(FLOW_MAX_FANOUT)]} {
+    set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
+}
+
+# FLOW_PART_HOLD_EXTRA: the flow repairs hold at the partitions'
+# clock pins with this much more uncertainty than the clock's 8 ps.
+# The partition views carry the partition's own hold requirement,
+# which is below its hold budget wherever the partition has slack
+# inside, so the tile met every view and still launched three inputs
+# 0.5 to 4.5 ps earlier than their 15 ps budget (run flat-9). A pin
+# uncertainty replaces the clock's for checks at that pin.
+set part_clock_pins [get_pins -quiet {u_part0/clk u_part1/clk u_part2/clk u_part3/clk}]
+if {[info exists ::env(FLOW_PART_HOLD_EXTRA)] && [llength $part_clock_pins]} {
+    set_clock_uncertainty -hold [expr {8 + $::env(FLOW_PART_HOLD_EXTRA)}] $part_clock_pins
+}
+
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_input_delay {*}$core 0 [get_ports {test_mode scan_en}]
     # The test controls are held in both sign-off modes. Into hclk

@@ -71,6 +71,12 @@ export PDN_TCL          = flow/xcor_tile/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = flow/xcor_tile/place.tcl
 export PLACE_DENSITY    = 0.62
 
+# Nets of more than 32 loads are split by the flow's buffering
+# (sdc/xcor_tile_func.sdc, flow-only). In run tile-8 a scan-enable
+# net of about 110 pins passed the slew margin on the estimates and
+# missed the limit by 16% after detailed routing.
+export FLOW_MAX_FANOUT  = 32
+
 # ==================================================================
 # Clock tree
 # ==================================================================
@@ -90,6 +96,13 @@ export CTS_LEAF_REACH   = 45
 # so its inputs ask that much more of the tile. At 20 ps with BUFx2
 # alone the tree step ran out of buffers (RSZ-0060).
 export HOLD_SLACK_MARGIN = 15
+
+# Hold at the partitions' clock pins is repaired with this much more
+# uncertainty (sdc/xcor_tile_func.sdc, flow-only), so that the tile
+# launches into each partition no earlier than its hold budget and
+# not only after the view's hold requirement (run flat-9: three
+# inputs 0.5 to 4.5 ps short of 15 ps).
+export FLOW_PART_HOLD_EXTRA = 10
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
 # Slew is repaired with 30% to spare. At 20% eleven drivers of long
