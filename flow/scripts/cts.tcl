@@ -124,8 +124,6 @@ if {[info exists ::env(CTS_LEAF_REACH)] && $::env(CTS_LEAF_REACH) ne ""} {
         if {![regexp {^BUF} [$master getName]]} continue
         lassign [$driver getAvgXY] found dx dy
         set far {}
-        set sum_x 0
-        set sum_y 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -133,29 +131,58 @@ if {[info exists ::env(CTS_LEAF_REACH)] && $::env(CTS_LEAF_REACH) ne ""} {
             lassign [$iterm getAvgXY] found x y
             if {abs($x - $dx) + abs($y - $dy) > $reach} {
                 lappend far $iterm
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
             }
         }
         if {![llength $far]} continue
+        # Far registers on different sides of the leaf would put one
+        # buffer at their middle, far from each of them, so they are
+        # grouped first: each group takes the remaining registers
+        # within CTS_LEAF_REACH of its first one.
+        set groups {}
+        while {[llength $far]} {
+            set seed [lindex $far 0]
+            lassign [$seed getAvgXY] found sx sy
+            set group {}
+            set rest {}
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] found x y
+                if {abs($x - $sx) + abs($y - $sy) <= $reach} {
+                    lappend group $iterm
+                } else {
+                    lappend rest $iterm
+                }
+            }
+            lappend groups $group
+            set far $rest
+        }
         # The buffer's name differs from its net's: a parasitics file
         # names both in one map, and readers take NAME:N for a pin of an
         # instance NAME when there is one (run tile-5).
         set base [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
-        set buffer [odb::dbInst_create $block $master "${base}_far_buffer"]
-        set far_net [odb::dbNet_create $block "${base}_far"]
-        $far_net setSigType CLOCK
-        [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
-        [$buffer findITerm Y] connect $far_net
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $far_net
+        set index 0
+        foreach group $groups {
+            set suffix [expr {$index ? "_$index" : ""}]
+            incr index
+            set buffer [odb::dbInst_create $block $master "${base}_far_buffer$suffix"]
+            set far_net [odb::dbNet_create $block "${base}_far$suffix"]
+            $far_net setSigType CLOCK
+            [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+            [$buffer findITerm Y] connect $far_net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            set n [llength $group]
+            $buffer setLocation [expr {int($sum_x / $n)}] [expr {int($sum_y / $n)}]
+            $buffer setPlacementStatus PLACED
+            puts [format "cts: %d registers of %s beyond %s um on their own %s" $n [$net getName] \
+                $::env(CTS_LEAF_REACH) [$master getName]]
         }
-        set n [llength $far]
-        $buffer setLocation [expr {int($sum_x / $n)}] [expr {int($sum_y / $n)}]
-        $buffer setPlacementStatus PLACED
-        puts [format "cts: %d registers of %s beyond %s um on their own %s" $n [$net getName] \
-            $::env(CTS_LEAF_REACH) [$master getName]]
     }
 }
 
