@@ -51,8 +51,10 @@ cts-part:
 route-part:
 	$(ORFS_PART) finish
 
-# Views of the partition for the tile, one corner per session. The
-# source stage defaults to the routed database.
+# Views of the partition for the tile, one corner per session, and
+# the partition's hold slack at each input (flow/scripts/hold_slack.tcl),
+# which the tile's flow adds to the views' hold requirement. The
+# source stage of the views defaults to the routed database.
 ABSTRACT_SOURCE ?= 6_final
 
 abstract-part:
@@ -60,6 +62,7 @@ abstract-part:
 	    $(ORFS_PART) run RUN_SCRIPT=flow/scripts/abstract.tcl CORNERS=$$corner \
 	        ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
+	$(ORFS_PART) run RUN_SCRIPT=flow/scripts/hold_slack.tcl RUN_LOG_NAME_STEM=hold_slack
 
 # ==================================================================
 # Tile

@@ -128,16 +128,24 @@ if {[info exists ::env(FLOW_MAX_FANOUT)]} {
     set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
 }
 
-# FLOW_PART_HOLD_EXTRA: the flow repairs hold at the partitions'
-# clock pins with this much more uncertainty than the clock's 8 ps.
-# The partition views carry the partition's own hold requirement,
-# which is below its hold budget wherever the partition has slack
-# inside, so the tile met every view and still launched three inputs
-# 0.5 to 4.5 ps earlier than their 15 ps budget (run flat-9). A pin
-# uncertainty replaces the clock's for checks at that pin.
-set part_clock_pins [get_pins -quiet {u_part0/clk u_part1/clk u_part2/clk u_part3/clk}]
-if {[info exists ::env(FLOW_PART_HOLD_EXTRA)] && [llength $part_clock_pins]} {
-    set_clock_uncertainty -hold [expr {8 + $::env(FLOW_PART_HOLD_EXTRA)}] $part_clock_pins
+# FLOW_PART_HOLD_SLACK: a file from the partition's build that gives
+# the partition's own hold slack at each registered input, timed with
+# its hold budget (flow/scripts/hold_slack.tcl). The views carry the
+# partition's true hold requirement, which lies that much below the
+# budget, so the tile met every view and still launched three inputs
+# 0.5 to 4.5 ps earlier than their 15 ps budget (run flat-9). A
+# set_min_delay on a pin with a hold check adds its value to that
+# check's requirement, so each partition pin gets its input's slack:
+# the flow then repairs the tile's hold to the budget.
+if {[info exists ::env(FLOW_PART_HOLD_SLACK)]} {
+    source $::env(FLOW_PART_HOLD_SLACK)
+    foreach partition {u_part0 u_part1 u_part2 u_part3} {
+        foreach {port slack} $::part_hold_slack {
+            if {$slack > 0} {
+                set_min_delay $slack -to [get_pins "$partition/$port"]
+            }
+        }
+    }
 }
 
 if {[info exists ::env(FLOW_SCAN_FREE)]} {

@@ -97,12 +97,14 @@ export CTS_LEAF_REACH   = 45
 # alone the tree step ran out of buffers (RSZ-0060).
 export HOLD_SLACK_MARGIN = 15
 
-# Hold at the partitions' clock pins is repaired with this much more
-# uncertainty (sdc/xcor_tile_func.sdc, flow-only), so that the tile
-# launches into each partition no earlier than its hold budget and
-# not only after the view's hold requirement (run flat-9: three
-# inputs 0.5 to 4.5 ps short of 15 ps).
-export FLOW_PART_HOLD_EXTRA = 10
+# Hold into the partitions is repaired to their hold budgets: the
+# partition's own slack at each input (written by make abstract-part)
+# is added to the view's requirement at its pin
+# (sdc/xcor_tile_func.sdc, flow-only). Run flat-9 found three inputs
+# 0.5 to 4.5 ps short of their 15 ps budget with the views alone.
+ifneq ($(PART_BLACKBOX),1)
+export FLOW_PART_HOLD_SLACK = $(PART_VIEWS)/xcor_part_hold_slack.tcl
+endif
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
 # Slew is repaired with 30% to spare. At 20% eleven drivers of long
