@@ -588,6 +588,18 @@ quarters of the earliest arrival at u_part1 to u_part3 (23.3 ps at u_part1); the
 tile delays u_part0's inputs, whose earliest arrival is 20.0 ps before the mean
 clock, from its own ports. Flat timing checks every budget at both corners.
 
+The partition's timing views carry its true hold requirement at each input, and
+not the budget: where the partition has hold slack inside, the view asks that
+much less of the tile. On run part-11 that slack is 30 to 42 ps at FF on the
+``ct_in`` and ``scan_in`` inputs and up to 68 ps on ``rst_n``, so a tile that met
+every view still launched three inputs 0.5 to 4.5 ps earlier than their 15 ps
+budget (run flat-9). The partition's build therefore writes its hold slack at
+each registered input (``flow/scripts/hold_slack.tcl``, part of
+``make abstract-part``), and the tile's flow adds it to the view's requirement
+at each partition pin by a flow-only ``set_min_delay`` of that value, which
+OpenSTA adds to the pin's hold check. The tile's hold repair then works to the
+budget. Sign-off and flat timing read neither.
+
 14 Power
 ========
 
