@@ -62,7 +62,8 @@ ECO_TILE_RESULTS  = $(ECO_TILE_BUILD)/results/asap7/xcor_tile/base
 
 eco-tile:
 	rm -rf $(ECO_TILE_BUILD)
-	mkdir -p $(ECO_TILE_RESULTS)
+	mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE_BUILD)/logs/asap7/xcor_tile/base \
+	    $(ECO_TILE_BUILD)/reports/asap7/xcor_tile/base
 	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc \
 	    $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v \
 	    $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef $(ECO_TILE_RESULTS)/

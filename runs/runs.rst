@@ -6,9 +6,9 @@ Every run that decided something is listed below with its record. Slack is at
 the slow corner for setup and at the fast corner for hold unless the record says
 otherwise. Area is standard cells plus macros, in um^2.
 
-======  ======================  ===============  ======  ===  =======  ========  ======  ======
+======= ======================  ===============  ======  ===  =======  ========  ======  ======
 Run     Level                   Stage reached    WNS ps  TNS  Hold ps  Overflow  DRC     Area
-======  ======================  ===============  ======  ===  =======  ========  ======  ======
+======= ======================  ===============  ======  ===  =======  ========  ======  ======
 r01     xcor_part 86.4 x 216    placement        +131.2  0    -10.5    --        --      8,390
 r01     xcor_part 86.4 x 216    clock tree       +53.1   0    +9.8     --        --      8,928
 r01     xcor_tile               placement        +213.5  0    -68.1    --        --      --
@@ -37,10 +37,15 @@ flat-7  tile-7 and part-10      flat timing      +28.0   0    -0.7     --       
 flat-8  tile-7 and part-9       flat timing      -6.6    -7   -0.7     --        --      --
 eco-2   xcor_part_eco, part-9   sign-off, part   +23.8   --   +8.9     --        0       --
 eco-3   xcor_part_eco, part-9   detailed route   --      --   --       --        --      --
-part-11 xcor_part, make signoff sign-off (PASS)  +44.6   0    +4.3     0         0       8,803
-tile-8  xcor_tile, make signoff sign-off (FAIL)  +95.3   0    +6.6     0         1,924   --
+part-11 xcor_part, full make    sign-off (PASS)  +44.6   0    +4.3     0         0       8,803
+tile-8  xcor_tile, full make    sign-off (FAIL)  +95.3   0    +6.6     0         1,924   --
 flat-9  tile-8 and part-11      flat timing      +38.7   0    +5.0     --        --      --
-======  ======================  ===============  ======  ===  =======  ========  ======  ======
+part-12 xcor_part, by hand      sign-off (PASS)  +44.6   0    +4.3     0         0       8,803
+eco-4   xcor_part_eco, part-12  sign-off (PASS)  +44.0   0    +4.7     0         0       8,808
+tile-9  xcor_tile, part-12      sign-off (FAIL)  +95.1   0    -7.76    0         1,924   --
+flat-10 tile-9 routed, part-12  flat timing      +42.3   0    -8.2     --        --      --
+flat-11 tile-9 and part-12      flat timing      +42.3   0    -8.2     --        --      --
+======= ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
 (part-1), ``part_grid.rst`` (grid-1, part-3), ``gate_supplies.rst`` (gate-1)
@@ -93,3 +98,11 @@ the machine they ran on.
 
 ``signoff_run1.rst`` records the first ``make signoff`` from an empty build
 folder (runs part-11, tile-8 and flat-9).
+
+``signoff_run2.rst`` records the second closure round, its stages started by
+hand on a new machine: run part-12 (the partition again, the same figures as
+part-11), run eco-4 (the late ECO on part-12, SIGNOFF PASS), run tile-9 (the
+tile with nets split at 32 loads, hold repaired to the partition hold budgets
+and far registers grouped, judged after its threshold swap) and runs flat-10
+and flat-11 (flat timing across tile-9 before and after the threshold swap).
+The ECO tile's sign-off of this round was spoilt by memory (section 7).

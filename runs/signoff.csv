@@ -12,17 +12,44 @@ xcor_part,setup_slack_ns,0.044619
 xcor_part,synth_cells,49582
 xcor_part,timed_endpoints,30930
 xcor_part,wire_length_um,199917
+xcor_part_eco,bench_samples_per_cycle,16
+xcor_part_eco,cell_area_um2,7363.75
+xcor_part_eco,core_area_um2,16661.1
+xcor_part_eco,die_area_um2,16796.2
+xcor_part_eco,excepted_endpoints,0
+xcor_part_eco,exceptions,2
+xcor_part_eco,hold_slack_ns,0.004681
+xcor_part_eco,period_ns,0.909
+xcor_part_eco,power_mw,51.1139
+xcor_part_eco,setup_slack_ns,0.044012
+xcor_part_eco,synth_cells,48505
+xcor_part_eco,timed_endpoints,30946
+xcor_part_eco,wire_length_um,202005
 xcor_tile,bench_samples_per_cycle,16
-xcor_tile,cell_area_um2,2806.94
+xcor_tile,cell_area_um2,2789.07
 xcor_tile,core_area_um2,107990
 xcor_tile,die_area_um2,108471
 xcor_tile,excepted_endpoints,762
 xcor_tile,exceptions,14
-xcor_tile,hold_slack_ns,0.006562
+xcor_tile,hold_slack_ns,-0.00776
 xcor_tile,max_delays_ns,0.909
 xcor_tile,period_ns,0.909
-xcor_tile,power_mw,231.132
-xcor_tile,setup_slack_ns,0.095271
+xcor_tile,power_mw,231.162
+xcor_tile,setup_slack_ns,0.095061
 xcor_tile,synth_cells,14323
 xcor_tile,timed_endpoints,14851
-xcor_tile,wire_length_um,183084
+xcor_tile,wire_length_um,185291
+xcor_tile_eco,bench_samples_per_cycle,16
+xcor_tile_eco,cell_area_um2,2789.07
+xcor_tile_eco,core_area_um2,107990
+xcor_tile_eco,die_area_um2,108471
+xcor_tile_eco,excepted_endpoints,762
+xcor_tile_eco,exceptions,14
+xcor_tile_eco,hold_slack_ns,-0.00776
+xcor_tile_eco,max_delays_ns,0.909
+xcor_tile_eco,period_ns,0.909
+xcor_tile_eco,power_mw,231.185
+xcor_tile_eco,setup_slack_ns,0.095032
+xcor_tile_eco,synth_cells,14323
+xcor_tile_eco,timed_endpoints,14851
+xcor_tile_eco,wire_length_um,185291

@@ -13,7 +13,7 @@ AHB-Lite slave on a 500 MHz fabric clock.
 
 ![Routed tile](runs/xcor_tile_routed.png)
 
-The routed tile (389.664 x 278.37 um, run tile-8), drawn from its GDS by
+The routed tile (389.664 x 278.37 um, run tile-9), drawn from its GDS by
 `flow/scripts/layout_png.py` with the top level's own wires only: M2 grey, M3
 green, M4 orange, M6 red, M7 purple (the north-south M7 supply straps every
 2.7 um dominate the picture). The four partitions stand along the south edge,
@@ -22,24 +22,36 @@ is the empty square at the north-east corner.
 
 ## Status
 
-Not signed off. The latest figures come from the first `make signoff` from an
-empty build folder, at commit `a3e0292` (runs part-11, tile-8 and flat-9,
-record `runs/signoff_run1.rst`); the layout picture is run tile-8.
+Not signed off. The latest figures come from the second closure round
+(record `runs/signoff_run2.rst`): runs part-12, eco-4, tile-9, flat-10 and
+flat-11, whose stages were started by hand on a new machine, the tile's flow at
+commits `75c1916` to `2ed61f1` (the record says which stage read which); the
+layout picture is run tile-9. The files of this README's commit carry every
+fix that round used, but one `make signoff` at one commit has not yet been run
+with them.
 
-- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-11): setup +44.6 ps at
-  SS, hold +4.3 ps at FF, utilization 53.2%, IR 0.41%.
-- `xcor_tile` (run tile-8): `SIGNOFF FAIL xcor_tile`: setup +95.3 ps and hold
-  +6.6 ps are met, but 33 scan-enable pins in u_sk_decision are up to 370.8 ps
-  against the 320 ps slew limit, one clock pin reads 300.7 ps at TT only, and
-  DRC M4.W.3 stays a `tool:` row (1,924 markers; `make own-bank-pads` stands
-  in). The make stopped at the tile's post-route repair (a name lookup, fixed
-  in `d3d9331`); the tile was judged on the database before it.
-- Flat timing (run flat-9): setup +38.7 ps, hold +5.0 ps; 63 of 64 port
-  budgets and 29 of 32 hold budgets met.
-- The late ECO: specification, model, patch, bench, `make eco-part` (run eco-2
-  on run part-9, routed clean, sign-off stopped after 16 checks) and
-  `make eco-tile` are written; the ECO on run part-11, its sign-off, hand-off
-  and release 1.0 are open.
+- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-12, the same figures as
+  run part-11): setup +44.6 ps at SS, hold +4.3 ps at FF, utilization 53.2%,
+  IR 0.41%.
+- The late ECO on that database passes `signoff` (SIGNOFF PASS
+  xcor_part_eco, run eco-4): setup +44.0 ps, hold +4.7 ps, 73 cells added, 8
+  removed (spare flops renamed), none moved or resized, 371 nets routed again.
+- `xcor_tile` (run tile-9): `SIGNOFF FAIL xcor_tile`. Slew and clock slew now
+  pass at every pin (nets split at 32 loads, far registers grouped), setup is
+  +95.1 ps and IR 2.40%, but one hold endpoint misses by 7.76 ps at FF (port
+  `dump_strobe` to u_int_timing/strobe_q; the flow's repair read +4.4 ps because
+  its port reference register differs from sign-off's), and DRC M4.W.3 stays a
+  `tool:` row (1,924 markers; `make own-bank-pads` stands in). The two rows of
+  the closed misses are still in the pending list of that run, which sign-off
+  flagged; they are removed in this commit.
+- Flat timing (run flat-11): setup +42.3 ps, all 32 hold budgets met (the
+  tile now repairs to them), 62 of 64 port budgets (u_part3 `cfg_threshold`
+  366.3 ps and `sk_flag_valid` 380.7 ps against 364), hold -8.2 ps at FF on the
+  tile's own `dump_strobe` path. IR sum 2.81% (VDD) against 3%.
+- Open for release 1.0: the tile's hold and the two budgets above, the ECO
+  tile's sign-off and flat timing across the ECO build (its run this round was
+  spoilt by memory), `make handoff` on both builds, and one `make signoff`
+  end to end.
 
 RTL freeze: the RTL is frozen at commit `5ef3b54`. Later changes to the design
 go through the ECO flow. The outlines (partition 86.4 x 194.4 um, tile
@@ -61,18 +73,19 @@ notes.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The tile's 33 scan-enable slew pins (the net needs splitting by buffering
-  before routing) and its one clock pin over the clock slew limit at TT.
-- The tile's hold to three partition hold budgets and one port budget of
-  u_part3 in flat timing.
-- The ECO build's whole sign-off, the tile's ECO sign-off, flat timing across
-  the ECO build, `make handoff` on both builds, and release 1.0.
-- Tile DRC, M4.W.3 (`tool:` row): 1,924 markers remain with the banks' kit LEF.
-  `make own-bank-pads` stands in (1,924 of 1,924 on a bank supply pin).
+- The tile's hold from `dump_strobe` (-7.76 ps at FF): the flow's hold repair
+  must read the constraints one corner at a time, as sign-off does.
+- Two port budgets of u_part3 in flat timing: long wires from u_int_timing
+  reach the pins with slow edges; the tile needs a driver beside each such pin.
+- The ECO tile's sign-off, flat timing across the ECO build, `make handoff` on
+  both builds, and release 1.0.
+- Tile DRC, M4.W.3 (`tool:` row): 1,924 markers remain with the banks' kit LEF,
+  tried again in run tile-9. `make own-bank-pads` stands in (not run on run
+  tile-9).
 - Six surviving mutants, listed with their reasons in the plan's verification
   section.
-- `make signoff` end to end: its first run stopped at the tile's repair after
-  7,759 s at a peak of 18.8 GB.
+- `make signoff` end to end at one commit (it now runs the ECO build and both
+  ECO sign-offs after the released ones, not yet run whole).
 
 ## Targets and results
 
@@ -82,7 +95,7 @@ rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +4.3 ps hold (FF); tile +95.3 ps setup, +6.6 ps hold; flat +38.7 ps setup, +5.0 ps hold | part-11, tile-8, flat-9 |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +4.3 ps hold (FF); tile +95.1 ps setup, -7.76 ps hold (FF, one endpoint); flat +42.3 ps setup, -8.2 ps hold (FF, the same endpoint) | part-12, tile-9, flat-11 |
 | Fabric clock | 2.0 ns | met; the tile's worst setup slack over both clocks is +96.6 ps | tile-7 |
 | Samples per cycle without stall | 16 | 16.00 | bench `workload` |
 | Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% (29 of 30), ECO level 86.7% / 95.0% | part-9, tile-7, eco-1 |
@@ -92,10 +105,10 @@ rest on the SRAMs' typical-only views are estimates.
 | Channels between partitions | at most 12 um | 10.08 um | tile-6 |
 | Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-6 |
 | Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-6 |
-| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-9, tile-6; tile-7 2.40% |
+| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-12, tile-9 |
 | Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-6 |
 | Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-6 |
-| Partition budgets in flat timing | met | 63 of 64 met (u_part3 `sk_flag_valid` 374.3 ps against 364); hold budgets 29 of 32 (three inputs 10.5 to 14.5 ps against 15) | flat-9 |
+| Partition budgets in flat timing | met | 62 of 64 met (u_part3 `cfg_threshold` 366.3 ps and `sk_flag_valid` 380.7 ps against 364); hold budgets 32 of 32 | flat-11 |
 | Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,922 placed), and 13,407 top, 1.1 times | part-9, tile-7 |
 
 The cell limit is the `signoff` command's ceiling of 1.5 times the size basis
