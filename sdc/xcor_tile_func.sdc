@@ -45,6 +45,16 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# The flow's allowance, {early late} in ps, for sign-off taking
+# another reference register than the flow at each corner
+# (FLOW_PORT_REFERENCE, flow-only, below). Sign-off and flat timing run
+# without the flow's environment and read {0 0}.
+proc port_reference_shift {clock} {
+    if {![info exists ::env(FLOW_PORT_REFERENCE)]} { return {0 0} }
+    source $::env(FLOW_PORT_REFERENCE)
+    return [port_reference $clock]
+}
+
 # ==================================================================
 # Clock clk: ADC lanes, dump strobe, scan chains 0 to 15
 # ==================================================================
@@ -57,35 +67,37 @@ if {[info exists ::tile_clock_reference]} {
 } else {
     set core [at_mean_arrival clk]
 }
+lassign [port_reference_shift clk] clk_early clk_late
 
 set adc_lanes [get_ports {adc0_data* adc1_data* adc2_data* adc3_data*}]
-set_input_delay {*}$core -max 410 $adc_lanes
-set_input_delay {*}$core -min   0 $adc_lanes
-set_input_delay {*}$core -max 455 [get_ports dump_strobe]
-set_input_delay {*}$core -min   0 [get_ports dump_strobe]
+set_input_delay {*}$core -max [expr {410 + $clk_late}]  $adc_lanes
+set_input_delay {*}$core -min [expr {  0 + $clk_early}] $adc_lanes
+set_input_delay {*}$core -max [expr {455 + $clk_late}]  [get_ports dump_strobe]
+set_input_delay {*}$core -min [expr {  0 + $clk_early}] [get_ports dump_strobe]
 
 # The chains are held static in this mode and cross the whole tile
 # from the west edge, so their ports keep only 20% of the period
 # outside.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay  {*}$core -max 182 $core_scan_in
-set_input_delay  {*}$core -min   0 $core_scan_in
-set_output_delay {*}$core -max 182 $core_scan_out
-set_output_delay {*}$core -min   0 $core_scan_out
+set_input_delay  {*}$core -max [expr {182 + $clk_late}]  $core_scan_in
+set_input_delay  {*}$core -min [expr {  0 + $clk_early}] $core_scan_in
+set_output_delay {*}$core -max [expr {182 - $clk_early}] $core_scan_out
+set_output_delay {*}$core -min [expr {  0 - $clk_late}]  $core_scan_out
 
 # ==================================================================
 # Clock hclk: AHB-Lite slave, interrupt, fabric reset, chain 16
 # ==================================================================
 
 set fabric [at_mean_arrival hclk]
+lassign [port_reference_shift hclk] hclk_early hclk_late
 
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn scan_in[16]}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq scan_out[16]}]
-set_input_delay  {*}$fabric -max 1000 $ahb_inputs
-set_input_delay  {*}$fabric -min    0 $ahb_inputs
-set_output_delay {*}$fabric -max 1000 $ahb_outputs
-set_output_delay {*}$fabric -min    0 $ahb_outputs
+set_input_delay  {*}$fabric -max [expr {1000 + $hclk_late}]  $ahb_inputs
+set_input_delay  {*}$fabric -min [expr {   0 + $hclk_early}] $ahb_inputs
+set_output_delay {*}$fabric -max [expr {1000 - $hclk_early}] $ahb_outputs
+set_output_delay {*}$fabric -min [expr {   0 - $hclk_late}]  $ahb_outputs
 
 # ==================================================================
 # Asynchronous core reset
@@ -147,6 +159,16 @@ if {[info exists ::env(FLOW_PART_HOLD_SLACK)]} {
         }
     }
 }
+
+# FLOW_PORT_REFERENCE: a file that gives, for a clock, how much
+# earlier and later than the flow's reference register the registers
+# that sign-off may take as its own at each corner arrive
+# (flow/scripts/port_reference.tcl); the port delays above carry it.
+# Sign-off reads the constraints one corner a session, after the
+# parasitics. In run tile-9 the flow read them before its parasitics
+# and with two corners, counted dump_strobe from a register 12 ps
+# later at FF than sign-off's, read hold into u_int_timing/strobe_q as
+# met at +4.1 ps and left it; sign-off read -7.76 ps.
 
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_input_delay {*}$core 0 [get_ports {test_mode scan_en}]

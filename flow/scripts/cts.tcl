@@ -194,10 +194,12 @@ global_connect
 
 # Port delays count from the registers' mean clock arrival, which
 # exists only once the tree is built. The constraints are read again
-# for that before the flow's own timing repair.
+# for that before the flow's own timing repair, after the parasitics
+# of the nets changed above are estimated, since at_mean_arrival ranks
+# the registers by arrival as the constraints are read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-estimate_parasitics -placement
 
 # Hold repair may take the platform's delay cells (HOLD_DELAY_CELLS),
 # which the platform's list of unused cells bars along with the

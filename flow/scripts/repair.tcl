@@ -18,12 +18,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/repair_start.odb
 source $::env(FLOW_DIR)/scripts/setup.tcl
 unset -nocomplain ::env(FLOW_SCAN_FREE)
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics come before the constraints: at_mean_arrival ranks
+# the registers by their clock arrival as the constraints are read,
+# and sign-off reads them in that order too.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/repair_start.spef
 }
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -19,13 +19,16 @@ set built [expr {[string index $stage 0] >= 4}]
 if {$built} {
     set ::clock_tree_built 1
 }
+# The parasitics come before the constraints, whose at_mean_arrival
+# ranks the registers by clock arrival as they are read.
 set sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : $::env(FLOW_SDC)}]
-source $sdc
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
     }
+    source $sdc
 } else {
+    source $sdc
     estimate_parasitics -placement
 }
 

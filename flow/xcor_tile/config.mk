@@ -107,6 +107,13 @@ export FLOW_PART_HOLD_SLACK = $(PART_VIEWS)/xcor_part_hold_slack.tcl
 endif
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
+# Port delays allow for sign-off taking another reference register
+# than the flow at each corner (sdc/xcor_tile_func.sdc, flow-only; the
+# flow scripts now read the constraints after the parasitics, as
+# sign-off does). Run tile-9's repair read hold from dump_strobe as
+# met at +4.1 ps, where sign-off at FF read -7.76 ps.
+export FLOW_PORT_REFERENCE = flow/scripts/port_reference.tcl
+
 # Slew is repaired with 30% to spare. At 20% eleven drivers of long
 # band nets ended over the 0.32 ns limit after routing (run tile-4,
 # up to 0.323 ns after the threshold swap, a BUFx2 driving 195 um to

@@ -103,6 +103,60 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
 }
 
 # ==================================================================
+# Far partition inputs: a driver beside each pin
+# ==================================================================
+
+# Every other partition input whose driver lies more than
+# FAR_INPUT_REACH um from its pin gets a BUFx4 of its own beside the
+# pin, made as the frame-start drivers above are. In run tile-9 the
+# inputs cfg_threshold and sk_flag_valid of u_part3 were driven over
+# about 195 um of wire from u_int_timing and u_sk_decision; their edges
+# at the pins were slow, and their share inside the partition read
+# 366.3 and 380.7 ps against the 364 ps budget in flat timing (run
+# flat-11). The partition's own runs assume a BUFx4 at each input.
+# Clock pins, supplies, tie cells and nets that already end on such a
+# driver (dont_touch) are left as they are.
+set far_reach [expr {[info exists ::env(FAR_INPUT_REACH)] ? $::env(FAR_INPUT_REACH) : 50}]
+set far_count 0
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+    set inst [$block findInst $part]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} continue
+        set trunk [$iterm getNet]
+        if {$trunk eq "NULL" || [$trunk getSigType] ne "SIGNAL" || [$trunk isDoNotTouch]} continue
+        set driver [$trunk getFirstOutput]
+        if {$driver ne "NULL"} {
+            if {[string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+            lassign [$driver getAvgXY] found dx dy
+        } else {
+            set bterms [$trunk getBTerms]
+            if {![llength $bterms]} continue
+            set box [[lindex $bterms 0] getBBox]
+            set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lassign [$iterm getAvgXY] found x y
+        set reach [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+        if {$reach <= $far_reach} continue
+        set pin_name [$mterm getName]
+        set label [string map {[ _ ] _} "${part}_${pin_name}"]
+        set buffer [odb::dbInst_create $block $frame_master ${label}_driver]
+        set net [odb::dbNet_create $block $label]
+        [$buffer findITerm A] connect $trunk
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        incr far_count
+    }
+}
+puts "far inputs: $far_count partition pins over $far_reach um from their driver get a BUFx4 beside them"
+
+# ==================================================================
 # Supplies
 # ==================================================================
 
