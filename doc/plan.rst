@@ -600,6 +600,30 @@ at each partition pin by a flow-only ``set_min_delay`` of that value, which
 OpenSTA adds to the pin's hold check. The tile's hold repair then works to the
 budget. Sign-off and flat timing read neither.
 
+The tile's port delays count from the register that ``at_mean_arrival`` takes
+as the clock's reference, the one nearest the mean arrival, and that choice is
+made as the constraints are read. Sign-off reads them after its parasitics,
+one corner a session. Until run tile-10 the flow's scripts read them before
+the parasitics, so the flow counted ``dump_strobe`` from a register 12 ps later
+at FF than sign-off's, read hold into ``u_int_timing/strobe_q`` as met at
++4.1 ps and left it, where sign-off read -7.76 ps (run tile-9). The scripts now
+read the parasitics first. With the slow and fast corners loaded together, the
+flow's register still need not be the one that sign-off takes at each corner:
+registers within 1 ps of the mean differ by up to 3.6 ps in their early arrival
+(tile-9, SS). A flow-only allowance (``flow/scripts/port_reference.tcl``) adds
+the earliest and latest of them to the ports' least and largest delays, so
+each port check in the flow is at least as hard as sign-off's. Read in the same
+order, the partition's own hold slack at each input is 5.3 ps smaller than
+run part-12's abstract first wrote, and the tile's repair asks that much more
+at each partition pin.
+
+Every partition input whose driver lies more than 50 um from its pin at global
+placement gets a ``BUFx4_ASAP7_75t_R`` of its own beside the pin, as the
+partition's own runs assume (137 pins on tile-9's placement). The inputs
+``cfg_threshold`` and ``sk_flag_valid`` of u_part3 were driven over about
+195 um of wire, and their inside share read 366.3 and 380.7 ps against the
+364 ps budget in run flat-11.
+
 14 Power
 ========
 

@@ -200,6 +200,9 @@ eco-tile-signoff: eco-part-signoff tile-signoff
 	echo "flat-eco $$?" > $(STAMPS)/flat_eco.status
 	python3 scripts/ir_sum.py --part $(SIGNOFF_OUT)/xcor_part_eco/report.json \
 	    --tile $(SIGNOFF_OUT)/xcor_tile_eco/report.json; echo "ir-sum-eco $$?" > $(STAMPS)/ir_eco.status
+	$(MAKE) -j1 own-bank-pads OWN_OUT=build/checks/eco OWN_TILE_DB=$(ECO_TILE_RESULTS)/6_final.odb \
+	    OWN_PART_DB=$(ECO_PART_RESULTS)/6_final.odb OWN_MARKERS=$(SIGNOFF_OUT)/xcor_tile_eco/drc/violations.txt; \
+	echo "bank-pads-eco $$?" > $(STAMPS)/bank_pads_eco.status
 
 eco-signoff: tile-signoff eco-tile-signoff
 

@@ -26,19 +26,19 @@ xcor_part_eco,synth_cells,48505
 xcor_part_eco,timed_endpoints,30946
 xcor_part_eco,wire_length_um,202005
 xcor_tile,bench_samples_per_cycle,16
-xcor_tile,cell_area_um2,2789.07
+xcor_tile,cell_area_um2,2830.72
 xcor_tile,core_area_um2,107990
 xcor_tile,die_area_um2,108471
 xcor_tile,excepted_endpoints,762
 xcor_tile,exceptions,14
-xcor_tile,hold_slack_ns,-0.00776
+xcor_tile,hold_slack_ns,0.007388
 xcor_tile,max_delays_ns,0.909
 xcor_tile,period_ns,0.909
-xcor_tile,power_mw,231.162
-xcor_tile,setup_slack_ns,0.095061
+xcor_tile,power_mw,231.126
+xcor_tile,setup_slack_ns,0.065665
 xcor_tile,synth_cells,14323
 xcor_tile,timed_endpoints,14851
-xcor_tile,wire_length_um,185291
+xcor_tile,wire_length_um,187579
 xcor_tile_eco,bench_samples_per_cycle,16
 xcor_tile_eco,cell_area_um2,2789.07
 xcor_tile_eco,core_area_um2,107990

@@ -18,6 +18,7 @@ OWN_PART_DB  ?= build/xcor_part/results/asap7/xcor_part/base/6_final.odb
 OWN_TILE_DB  ?= build/xcor_tile/results/asap7/xcor_tile/base/6_final.odb
 OWN_PART_V   ?= build/xcor_part/results/asap7/xcor_part/base/6_final.v
 OWN_TILE_V   ?= build/xcor_tile/results/asap7/xcor_tile/base/6_final.v
+OWN_MARKERS  ?= build/signoff/xcor_tile/drc/violations.txt
 OWN_PY        = openroad -threads 4 -python -no_splash -exit
 
 OWN_CHECKS = floorplan-part floorplan-tile corner-turn scan-shift xcheck slvt pin-order bank-pads
@@ -71,5 +72,5 @@ own-pin-order:
 own-bank-pads:
 	@mkdir -p $(OWN_OUT)
 	$(OWN_PY) scripts/bank_pad_markers.py --tile-db $(OWN_TILE_DB) --part-db $(OWN_PART_DB) \
-	    --markers build/signoff/xcor_tile/drc/violations.txt > $(OWN_OUT)/bank-pads.log 2>&1; \
+	    --markers $(OWN_MARKERS) > $(OWN_OUT)/bank-pads.log 2>&1; \
 	status=$$?; cat $(OWN_OUT)/bank-pads.log; exit $$status
