@@ -14,9 +14,14 @@ partition stays on M1 to M6. The core clock ``clk`` runs at 1.1 GHz and the
 fabric clock ``hclk`` at 500 MHz. The ports, registers and protocols are those
 of Lyndon-XCOR Correlator Tile: Interface, sections I-1 to I-6.
 
-The partition is signed off (SIGNOFF PASS, run part-9). The tile is not. Run
-tile-6 was judged before its post-route repair and misses hold, so the tile
-figures below describe a database that will be built again.
+The partition is signed off (SIGNOFF PASS, run part-12), and so is the
+partition with the late ECO (SIGNOFF PASS xcor_part_eco, run eco-4). The tile
+(run tile-10) passes every sign-off check but DRC rule M4.W.3, which stands
+open as a ``tool:`` row (the README's status says why); flat timing across
+both levels passes (run flat-12). The ECO build's tile (run eco-5) passes every
+check but DRC M4.W.3 and the ``[frozen]`` check, which stops because the ECO
+keeps the tile's database byte for byte; both are ``tool:`` rows, and flat
+timing across the ECO build passes (run flat-13).
 
 2 Views
 =======
@@ -207,35 +212,28 @@ session then judges these items:
 - ``top_to_partition``, ``partition_to_top`` and ``adc_to_partition``: the
   worst setup and hold slack of the paths across the boundary.
 
-The latest results are those of run flat-6, across run tile-6 before its
-post-route repair and run part-9. The flow's extraction of the tile stood in
-for its sign-off parasitics, because the tile's sign-off run was still going.
+The results below are those of run flat-12, across run tile-10 and run
+part-12 with both levels' sign-off parasitics, and of run flat-13, across run
+tile-10 with the ECO partition of run eco-4 (record ``runs/signoff_run3.rst``).
 
-================================  ===================================  ================================
-Item                              Requirement                          Run flat-6
-================================  ===================================  ================================
-Port budgets, SS                  inside share within the budget       62 of 64 met
-Hold budgets, FF and SS           earliest arrival at least the        32 of 32 met
-                                  budget
-Setup across the boundary, SS     slack at least 0                     -40.7 ps, ``scan_in[12]`` into
-                                                                       u_part3's first scan flop
-Hold across the boundary, FF      slack at least 0                     -27.8 ps, u_part0 into corner-
-                                                                       turn station S1
-================================  ===================================  ================================
+=============================  ====================================  ===========================  =====================
+Item                           Requirement                           Run flat-12                  Run flat-13 (ECO)
+=============================  ====================================  ===========================  =====================
+Port budgets, SS               inside share within the budget        64 of 64 met                 64 of 64 met
+Largest inside share, SS       at most the budget, 364 ps            294.5 ps (u_part2 scan_out)  294.1 ps (the same)
+Hold budgets, FF and SS        earliest arrival at least the budget  32 of 32 met                 32 of 32 met
+Setup, SS, whole tile          slack at least 0                      +41.1 ps                     +40.6 ps
+Hold, FF, whole tile           slack at least 0                      +6.9 ps                      +7.2 ps
+Setup across the boundary, SS  slack at least 0                      +88.8 ps (ADC lane)          +88.8 ps (ADC lane)
+Hold across the boundary, FF   slack at least 0                      +6.9 ps (u_part1 out)        +7.2 ps (u_part1 out)
+=============================  ====================================  ===========================  =====================
 
-Two budgets are broken in run flat-6: ``scan_in`` of u_part2 at 406.8 ps and of
-u_part3 at 421.1 ps inside, against 364 ps. The partition of run part-9 still
-kept a least input delay of 0 ps on its scan inputs, so its hold repair put one
-or two HB4xp67 on each. The setup miss is the same path, made worse by run
-tile-6's late tree. Every budget of the registered inputs is met, with
-``cfg_threshold`` at 358.9 ps inside at worst. The 32 hold budgets are those of the registered
-inputs. The 15 ps ``scan_in`` budget came after run flat-6 and has not been
-judged by a partition run or by flat timing yet.
-
-The hold misses across the boundary come from run tile-6's tree, which was built
-against views of the partition's global-route database and clocks the tile's
-registers 40 to 60 ps after the partitions' at FF. Flat timing after the tile's
-repair, and flat timing with the tile's sign-off parasitics, have not been run.
+Every session passes in both modes. The tile gives every partition input whose
+driver lies more than 50 um from its pin a ``BUFx4_ASAP7_75t_R`` beside the
+pin, as the partition's own runs assume; before that (run flat-11) u_part3's
+``cfg_threshold`` and ``sk_flag_valid`` read 366.3 and 380.7 ps inside, and
+now 239.6 and 233.3 ps. The tightest hold budget is u_part2's ``ct_in``, whose
+earliest arrival at FF is 21.7 ps against its 15 ps budget (run flat-12).
 
 6 Pin Order
 ===========
@@ -310,14 +308,14 @@ below, the sum by ``make ir-sum``.
 ==========  =====  ======  ======  ================================
 Level       Limit  VDD     VSS     Run
 ==========  =====  ======  ======  ================================
-Partition   0.5%   0.41%   0.39%   part-9
-Tile        2.5%   2.40%   2.36%   tile-6, before its repair
-Sum         3%     2.81%   2.75%   part-9 and tile-6
+Partition   0.5%   0.41%   0.39%   part-12
+Tile        2.5%   2.40%   2.36%   tile-10
+Sum         3%     2.81%   2.75%   part-12 and tile-10
 ==========  =====  ======  ======  ================================
 
-Sign-off's workload power at the typical corner is 51.1 mW per partition (run
-part-9) and 231.2 mW for the whole tile (run tile-5, the latest tile run that
-records it).
+Sign-off's workload power at the typical corner is 231.1 mW for the whole tile
+(run tile-10), of which 226.7 mW is in its macros: the four partitions, as
+their views give it, and the three dump register files.
 
 9 Estimated Figures
 ===================
@@ -382,6 +380,9 @@ released side and compares the pin orders and outlines of the two.
 The ECO therefore changes the GDS of both levels and the partition's netlist,
 parasitics and timing views. The tile's database, and with it its netlist, LEF
 and pins, is that of the released build, and its Liberty views of the ECO side
-are written against the ECO partition's views. The figures of the ECO build
-(cells added, nets routed again, timing) are not final, and they are recorded
-with its runs in ``runs/``.
+are written against the ECO partition's views. On run part-12's database the
+ECO added 73 cells and removed 8 (spare flops that take the new registers'
+names), moved and resized none and routed 371 nets again (run eco-4, SIGNOFF
+PASS xcor_part_eco: setup +44.0 ps, hold +4.7 ps). The ECO tile (run eco-5)
+keeps the released tile's database byte for byte, which ``make
+check-eco-tile-kept`` checks.

@@ -68,3 +68,28 @@ eco-tile:
 	    $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v \
 	    $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef $(ECO_TILE_RESULTS)/
 	$(ORFS_TILE) WORK_HOME=$(ECO_TILE_BUILD) PART_BUILD=$(ECO_PART_BUILD) do-gds
+
+# The ECO keeps the released tile's database: make eco-tile copies it
+# and streams only the GDS again. Sign-off's [frozen] check stops on a
+# start that is the final layout itself, so this compare stands in:
+# each copied file must equal the released tile's byte for byte.
+# ECO_TILE_BUILD names another ECO tile build, for example a damaged
+# copy to see the compare fail.
+ECO_TILE_KEPT = 1_2_yosys.v 6_1_fill.odb 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+.PHONY: check-eco-tile-kept
+
+check-eco-tile-kept:
+	@status=0; \
+	for file in $(ECO_TILE_KEPT); do \
+	    if [ ! -f $(TILE_RESULTS)/$$file ] || [ ! -f $(ECO_TILE_RESULTS)/$$file ]; then \
+	        echo "$$file  fail  missing"; status=1; \
+	    elif cmp -s $(TILE_RESULTS)/$$file $(ECO_TILE_RESULTS)/$$file; then \
+	        echo "$$file  pass  equal to the released tile's"; \
+	    else \
+	        echo "$$file  fail  differs from the released tile's"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  eco_tile_kept: $(words $(ECO_TILE_KEPT)) files"; \
+	else echo "FAIL  eco_tile_kept"; fi; \
+	exit $$status

@@ -191,6 +191,7 @@ eco-part-signoff: eco-built
 
 eco-tile-signoff: eco-part-signoff tile-signoff
 	$(MAKE) -j1 eco-tile; echo "eco-tile $$?" > $(STAMPS)/eco_tile.status
+	$(MAKE) -j1 check-eco-tile-kept; echo "eco-tile-kept $$?" > $(STAMPS)/eco_tile_kept.status
 	signoff run signoff/xcor_tile_eco.toml -j 14 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile_eco; \
 	echo "xcor_tile_eco $$?" > $(STAMPS)/tile_eco.status
 	$(MAKE) -j1 flat-timing FLAT_OUT=$(ECO_FLAT_OUT) \

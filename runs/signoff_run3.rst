@@ -1,6 +1,6 @@
-==================================================================
-Third Closure Round: Runs tile-10, flat-12, eco-tile-1 and flat-13
-==================================================================
+=============================================================
+Third Closure Round: Runs tile-10, flat-12, eco-5 and flat-13
+=============================================================
 
 1 Runs
 ======
@@ -19,7 +19,7 @@ touch only the tile's flow and the partition's hold-slack file:
   --record``, from 02:31, with the own checks and flat timing beside it.
 - Run flat-12: ``make flat-timing`` across run tile-10 and run part-12 with
   both levels' sign-off parasitics (1,001 s for four sessions).
-- Run eco-tile-1: ``make eco-tile`` on run tile-10 with run eco-4's partition
+- Run eco-5: ``make eco-tile`` on run tile-10 with run eco-4's partition
   (37 s), then its sign-off and run flat-13 across it (section 6).
 
 2 The Tile's Hold from dump_strobe (Class 4 of the Closure Issue)
@@ -107,7 +107,16 @@ partition. The IR sum (``make ir-sum``): 0.412% + 2.397% = 2.810% on VDD and
 4.1 Slack Alone, Pending List Updated
 -------------------------------------
 
-RESULT_SLACK
+``signoff run signoff/xcor_tile.toml -j 6 --only slack`` on run tile-10's
+database, with the commit's pending list (its own output folder, 381 s)::
+
+    PASS  slack        42 of 42 items passed
+    figures: period_ns=0.909 setup_slack_ns=0.065665 hold_slack_ns=0.007388
+    SIGNOFF PARTIAL xcor_tile (not signed off): 1 passed; not run: the other 32 checks
+
+So every check of run tile-10's whole run passes but DRC M4.W.3, which is the
+``tool:`` row: run tile-10 would read SIGNOFF OPEN under this pending list. A
+whole run with it has not been made.
 
 5 Run flat-12
 =============
@@ -124,4 +133,66 @@ sign-off parasitics::
     shift/FF  PASS 45 items
     hold budgets: 32 of 32 met at FF and SS in both modes
 
-RESULT_ECO
+6 Run eco-5 and Run flat-13: the ECO Build
+==========================================
+
+``make eco-tile`` on run tile-10 with run eco-4's partition (37 s): the
+tile's database, DEF, netlists and parasitics are copied and only the GDS is
+streamed again. Its sign-off (``signoff run signoff/xcor_tile_eco.toml -j 14
+--record``, 03:21 to 04:13, 2,750 s, with flat timing, the hand-off and a
+slack-only tile run beside it)::
+
+    SIGNOFF FAIL xcor_tile_eco (not signed off): 29 passed; failed: frozen; open: drc
+        error frozen/run: frozen.start is the final layout itself
+        setup +65.7 ps (SS), hold +7.4 ps (FF); IR 2.40%; power 231.1 mW
+        open rule/M4.W.3: 1924 markers (tool: row for xcor_tile_eco, new in this round)
+        mutants 86.7%, lines 99.60%, branches 98.32%
+
+Every check passes but two. DRC M4.W.3 is the partition grid's pads over the
+banks, the same 1,924 markers as the released tile; the ECO partition keeps
+that grid. The ``[frozen]`` check stops: its start, the released tile's
+database, is byte for byte the ECO tile's database, since the ECO changes
+nothing of the tile, and the command refuses to compare a layout with
+itself. That is a ``tool:`` row now (``xcor_tile_eco:frozen:run``), and
+``make check-eco-tile-kept`` stands in: it compares the ECO tile's netlists,
+databases, DEF, constraints and parasitics with the released tile's byte for
+byte (7 files, PASS). It was seen to fail on a copy with one line of the
+netlist changed and the constraints removed::
+
+    6_final.v  fail  differs from the released tile's
+    6_final.sdc  fail  missing
+    FAIL  eco_tile_kept
+
+Under the new pending list, ``signoff run signoff/xcor_tile_eco.toml --only
+frozen`` reads ``OPEN frozen`` with the row (SIGNOFF PARTIAL); a whole ECO
+tile run under it has not been made, and it would read SIGNOFF OPEN with the
+two ``tool:`` rows. The IR sum across the ECO build is 0.412% + 2.398% =
+2.810% (VDD) and 2.753% (VSS); ``make own-bank-pads`` on the ECO tile puts all
+1,924 markers on a bank's M4 supply pin.
+
+Run flat-13, ``make flat-timing`` across the tile and run eco-4's partition
+with the ECO sign-off runs' parasitics (1,068 s)::
+
+    func/SS   PASS 109 items: setup +40.6 ps, hold +7.7 ps; 64 of 64 port budgets,
+              worst inside share 294.1 of 364 ps (u_part2 scan_out)
+    func/FF   PASS 45 items: hold +7.2 ps
+    shift/SS  PASS 109 items
+    shift/FF  PASS 45 items
+    hold budgets: 32 of 32 met at FF and SS in both modes
+
+7 Hand-off
+==========
+
+``make handoff`` on runs part-12 and tile-10 (released) and runs eco-4 and
+eco-5 (ECO), 455 s: 25 files on each side, and the compare of the two
+builds::
+
+    PASS  pin_order xcor_part xcor_tile: 2 items      (each side)
+    PASS  handoff_compare xcor_part: 4 items
+    PASS  handoff_compare xcor_tile: 5 items          core pins: 246 pins, same name, edge, position and layer
+
+The tile's view sessions (``flow/scripts/views.tcl``) now read the parasitics
+before the constraints and leave out every flow-only setting, so that the
+tile's Liberty views are timed under the constraints as sign-off reads them.
+The ECO side's tile parasitics were copied from run eco-5's sign-off while its
+later checks were still running; its extraction had finished.

@@ -15,11 +15,16 @@ file mkdir $out
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(FLOW_DIR)/scripts/setup.tcl
 
-unset -nocomplain ::env(FLOW_SCAN_FREE)
+# The views carry the constraints as sign-off reads them: none of the
+# flow-only settings, and the parasitics read before the constraints,
+# whose at_mean_arrival ranks the registers by arrival as they are read.
+foreach name {FLOW_SCAN_FREE FLOW_MAX_FANOUT FLOW_PART_HOLD_SLACK FLOW_PORT_REFERENCE} {
+    unset -nocomplain ::env($name)
+}
 set ::env(TIMING_VIEWS) 1
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 # The integrator applies its own derates and drivers.

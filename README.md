@@ -13,7 +13,7 @@ AHB-Lite slave on a 500 MHz fabric clock.
 
 ![Routed tile](runs/xcor_tile_routed.png)
 
-The routed tile (389.664 x 278.37 um, run tile-9), drawn from its GDS by
+The routed tile (389.664 x 278.37 um, run tile-10), drawn from its GDS by
 `flow/scripts/layout_png.py` with the top level's own wires only: M2 grey, M3
 green, M4 orange, M6 red, M7 purple (the north-south M7 supply straps every
 2.7 um dominate the picture). The four partitions stand along the south edge,
@@ -22,36 +22,51 @@ is the empty square at the north-east corner.
 
 ## Status
 
-Not signed off. The latest figures come from the second closure round
-(record `runs/signoff_run2.rst`): runs part-12, eco-4, tile-9, flat-10 and
-flat-11, whose stages were started by hand on a new machine, the tile's flow at
-commits `75c1916` to `2ed61f1` (the record says which stage read which); the
-layout picture is run tile-9. The files of this README's commit carry every
-fix that round used, but one `make signoff` at one commit has not yet been run
-with them.
+Not signed off as a whole: the tile's DRC rule M4.W.3 and the ECO tile's
+`[frozen]` check stand open as `tool:` rows, and one `make signoff` at one
+commit has not been run with this round's fixes. The latest figures come from
+the third closure round (record `runs/signoff_run3.rst`) at commit `fb5f853`
+for the tile's build, and the second (`runs/signoff_run2.rst`) for the
+partition and its late ECO; the layout picture is run tile-10. This round's
+flow scripts read the parasitics before the constraints at both levels; run
+part-12 was built before that change (its abstract's hold-slack file was
+written again with it), so a partition built at this commit may differ from
+part-12 from its post-route repair on.
 
-- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-12, the same figures as
-  run part-11): setup +44.6 ps at SS, hold +4.3 ps at FF, utilization 53.2%,
-  IR 0.41%.
+- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-12): setup +44.6 ps at
+  SS, hold +4.3 ps at FF, utilization 53.2%, IR 0.41%.
 - The late ECO on that database passes `signoff` (SIGNOFF PASS
   xcor_part_eco, run eco-4): setup +44.0 ps, hold +4.7 ps, 73 cells added, 8
   removed (spare flops renamed), none moved or resized, 371 nets routed again.
-- `xcor_tile` (run tile-9): `SIGNOFF FAIL xcor_tile`. Slew and clock slew now
-  pass at every pin (nets split at 32 loads, far registers grouped), setup is
-  +95.1 ps and IR 2.40%, but one hold endpoint misses by 7.76 ps at FF (port
-  `dump_strobe` to u_int_timing/strobe_q; the flow's repair read +4.4 ps because
-  its port reference register differs from sign-off's), and DRC M4.W.3 stays a
-  `tool:` row (1,924 markers; `make own-bank-pads` stands in). The two rows of
-  the closed misses are still in the pending list of that run, which sign-off
-  flagged; they are removed in this commit.
-- Flat timing (run flat-11): setup +42.3 ps, all 32 hold budgets met (the
-  tile now repairs to them), 62 of 64 port budgets (u_part3 `cfg_threshold`
-  366.3 ps and `sk_flag_valid` 380.7 ps against 364), hold -8.2 ps at FF on the
-  tile's own `dump_strobe` path. IR sum 2.81% (VDD) against 3%.
-- Open for release 1.0: the tile's hold and the two budgets above, the ECO
-  tile's sign-off and flat timing across the ECO build (its run this round was
-  spoilt by memory), `make handoff` on both builds, and one `make signoff`
-  end to end.
+- `xcor_tile` (run tile-10): every check passes but DRC M4.W.3 (1,924 markers,
+  the `tool:` row; `make own-bank-pads` stands in and puts every marker on a
+  bank's M4 supply pin): setup +65.7 ps at SS, hold +7.4 ps at FF (run tile-9:
+  -7.76 ps), IR 2.40%, slew and clock slew met. Its whole run reads SIGNOFF
+  FAIL only because the pending row of run tile-9's hold miss was still
+  listed (sign-off flags a row under which nothing fails); the row is removed,
+  and the slack check alone under the new list passes (SIGNOFF PARTIAL, 42 of
+  42). A whole run under the new list has not been made.
+- The ECO build's tile (run eco-5: run tile-10's database with run eco-4's
+  partition inside, GDS streamed again) passes every check but two `tool:`
+  rows: DRC M4.W.3 (the same markers) and the `[frozen]` check, which stops
+  because its start, the released tile's database, is byte for byte the ECO
+  tile's (the command refuses to compare a layout with itself);
+  `make check-eco-tile-kept` stands in and finds all seven kept files equal.
+  Its whole run reads SIGNOFF FAIL, since both rows are new in this commit.
+- Flat timing across tile-10 and part-12 (run flat-12) passes in both modes at
+  SS and FF: setup +41.1 ps, hold +6.9 ps, all 64 port budgets (the largest
+  inside share 294.5 of 364 ps) and all 32 hold budgets. Across the ECO build
+  (run flat-13) it passes too: setup +40.6 ps, hold +7.2 ps, 64 of 64 and 32
+  of 32 budgets. IR sum 2.81% (VDD) and 2.75% (VSS) against 3%, in both
+  builds.
+- The project's own checks pass on tile-10 and part-12: floorplan of both
+  levels, corner turn, scan shift, four-state propagation, SLVT share, pin
+  order and bank pads.
+- `make handoff` wrote both builds' views (25 files a side: GDS, LEF, Liberty
+  at three corners, netlists, SPEF at three corners, SDC by mode, the port
+  budgets and both pin orders) from tile-10, part-12, eco-4 and eco-5, and
+  its compare of the released and ECO builds' pin orders and outlines passes
+  (455 s).
 
 RTL freeze: the RTL is frozen at commit `5ef3b54`. Later changes to the design
 go through the ECO flow. The outlines (partition 86.4 x 194.4 um, tile
@@ -65,6 +80,8 @@ utilization, the partition hold budgets and their flat-timing check, the
 register-file clock depth, a post-route hold repair that takes its endpoints
 from the routed timing, flat-timing port references that match the tile's own
 timing, a tile tree balanced against the routed partition (within 14 ps at FF),
+the tile's hold and slew at sign-off, port delays in the flow read as sign-off
+reads them, every partition port and hold budget in flat timing,
 the late ECO's specification, model, RTL patch (`eco/`) and bench (10 runs)
 with coverage and mutants at the ECO level in CI, `make eco-part` routed on the
 signed-off partition, `make eco-tile`, `make handoff` with its pin-order and
@@ -73,19 +90,23 @@ notes.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The tile's hold from `dump_strobe` (-7.76 ps at FF): the flow's hold repair
-  must read the constraints one corner at a time, as sign-off does.
-- Two port budgets of u_part3 in flat timing: long wires from u_int_timing
-  reach the pins with slow edges; the tile needs a driver beside each such pin.
-- The ECO tile's sign-off, flat timing across the ECO build, `make handoff` on
-  both builds, and release 1.0.
-- Tile DRC, M4.W.3 (`tool:` row): 1,924 markers remain with the banks' kit LEF,
-  tried again in run tile-9. `make own-bank-pads` stands in (not run on run
-  tile-9).
+- Tile DRC, M4.W.3 (`tool:` rows for `xcor_tile` and `xcor_tile_eco`):
+  1,924 markers on the partition grid's V4 pads over the banks' M4 supply
+  pins, tried again with the banks' kit LEF; `make own-bank-pads` stands in.
+- The ECO tile's `[frozen]` check (`tool:` row): sign-off will not compare a
+  database with itself, and the ECO keeps the tile's database byte for byte;
+  `make check-eco-tile-kept` stands in. A whole ECO tile run under the current
+  pending list has not been made.
+- A whole tile sign-off under the current pending list (run tile-10's whole
+  run predates the removal of its stale hold row).
+- `make signoff` end to end at one commit, with its wall time and peak memory
+  (it runs the ECO build and both ECO sign-offs after the released ones). On
+  this machine the stages by hand took about 2 h 15 min for the partition and
+  2 h 30 min for the tile, so the whole run is likely over the six hours that
+  the closure issue allows; not measured.
+- Release 1.0, which waits for the two items above.
 - Six surviving mutants, listed with their reasons in the plan's verification
   section.
-- `make signoff` end to end at one commit (it now runs the ECO build and both
-  ECO sign-offs after the released ones, not yet run whole).
 
 ## Targets and results
 
@@ -95,20 +116,20 @@ rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +4.3 ps hold (FF); tile +95.1 ps setup, -7.76 ps hold (FF, one endpoint); flat +42.3 ps setup, -8.2 ps hold (FF, the same endpoint) | part-12, tile-9, flat-11 |
-| Fabric clock | 2.0 ns | met; the tile's worst setup slack over both clocks is +96.6 ps | tile-7 |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +4.3 ps hold (FF); tile +65.7 ps setup, +7.4 ps hold (FF); flat +41.1 ps setup, +6.9 ps hold (FF) | part-12, tile-10, flat-12 |
+| Fabric clock | 2.0 ns | met; the tile's worst setup slack on hclk paths is +459.5 ps at SS | tile-10 |
 | Samples per cycle without stall | 16 | 16.00 | bench `workload` |
-| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% (29 of 30), ECO level 86.7% / 95.0% | part-9, tile-7, eco-1 |
-| Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile 99.6% / 98.3%, ECO level 99.4% / 97.3% | part-9, tile-7, eco-1 |
-| SLVT share of cells | at most 25% | 16.6% partition, 19.1% tile, routed | part-9, tile-6 |
+| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% (29 of 30), ECO level 86.7% / 95.0% | part-9, tile-10, eco-1 |
+| Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile 99.6% / 98.3%, ECO level 99.4% / 97.3% | part-9, tile-10, eco-1 |
+| SLVT share of cells | at most 25% | 16.6% partition, 18.9% tile, routed | part-12, tile-10 |
 | Partition utilization, routed | 54% | 53.2% | part-11 |
 | Channels between partitions | at most 12 um | 10.08 um | tile-6 |
 | Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-6 |
 | Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-6 |
-| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-12, tile-9 |
+| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-12, tile-10 |
 | Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-6 |
 | Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-6 |
-| Partition budgets in flat timing | met | 62 of 64 met (u_part3 `cfg_threshold` 366.3 ps and `sk_flag_valid` 380.7 ps against 364); hold budgets 32 of 32 | flat-11 |
+| Partition budgets in flat timing | met | 64 of 64 met (largest inside share 294.5 of 364 ps); hold budgets 32 of 32 | flat-12 |
 | Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,922 placed), and 13,407 top, 1.1 times | part-9, tile-7 |
 
 The cell limit is the `signoff` command's ceiling of 1.5 times the size basis
@@ -129,7 +150,8 @@ The test command, which CI runs through `.ci/run`:
 Other targets: `make synth-part`, `make place-part`, `make route-part`,
 `make repair-part`, `make abstract-part`, `make synth-tile`, `make place-tile`,
 `make route-tile`, `make vt-swap-tile`, `make repair-tile`, `make flat-timing`,
-`make own-checks`, `make unit-paths-part`, `make eco-sources`, `make eco-part`
+`make own-checks`, `make unit-paths-part`, `make eco-sources`, `make eco-part`,
+`make eco-tile`, `make check-eco-tile-kept`, `make handoff`
 and `make signoff`. `make signoff` builds both levels from the sources and
 runs the sign-off and every own check, the partition's sign-off beside the
 tile's build, and writes its wall time and peak memory to
