@@ -45,7 +45,7 @@ eco-4   xcor_part_eco, part-12  sign-off (PASS)  +44.0   0    +4.7     0        
 tile-9  xcor_tile, part-12      sign-off (FAIL)  +95.1   0    -7.76    0         1,924   --
 flat-10 tile-9 routed, part-12  flat timing      +42.3   0    -8.2     --        --      --
 flat-11 tile-9 and part-12      flat timing      +42.3   0    -8.2     --        --      --
-tile-10 xcor_tile, part-12      sign-off (FAIL)  +65.7   0    +7.4     0         1,924   --
+tile-10 xcor_tile, part-12      sign-off (OPEN)  +65.7   0    +7.4     0         1,924   --
 flat-12 tile-10 and part-12     flat timing      +41.1   0    +6.9     --        --      --
 eco-5   xcor_tile_eco, tile-10  sign-off (FAIL)  +65.7   0    +7.4     0         1,924   --
 flat-13 tile-10 and eco-4       flat timing      +40.6   0    +7.2     --        --      --
@@ -113,8 +113,9 @@ The ECO tile's sign-off of this round was spoilt by memory (section 7).
 
 ``signoff_run3.rst`` records the third closure round: run tile-10 (the tile
 with its port delays read as sign-off reads them and a driver beside each far
-partition input; its sign-off failed only on the pending row of the hold miss
-that it mended), run flat-12 (flat timing across tile-10 and part-12, every
+partition input; its first sign-off failed only on the pending row of the
+hold miss that it mended, and its second reads SIGNOFF OPEN on the DRC
+``tool:`` row), run flat-12 (flat timing across tile-10 and part-12, every
 budget met), run eco-5 (the tile's GDS streamed again with run eco-4's
 partition, and its sign-off) and run flat-13 (flat timing across the ECO
 build).

@@ -89,10 +89,9 @@ largest inside share of any budget is 294.5 ps (u_part2 ``scan_out``).
         mutants 96.7%, lines 99.59%, branches 98.32%
 
 Nothing failed but the pending row for run tile-9's hold miss, which this run
-found to be met and which sign-off therefore flags. The row is removed in the
-commit of this record. With it removed, the whole run was not repeated;
-``signoff run signoff/xcor_tile.toml --only slack`` on the same database
-(section 4.1) judges the slack check under the new pending list. Setup is
+found to be met and which sign-off therefore flags. The row is removed, and
+section 4.1 judges the same database under the new pending list, first the
+slack check alone and then the whole run. Setup is
 29.4 ps smaller than run tile-9's +95.1 ps: the worst setup path is now
 ``dump_strobe`` into u_int_timing/strobe_q itself, through the HB4xp67 that
 the tree step's hold repair put on it (137.5 ps at SS), which mends its hold.
@@ -114,9 +113,14 @@ database, with the commit's pending list (its own output folder, 381 s)::
     figures: period_ns=0.909 setup_slack_ns=0.065665 hold_slack_ns=0.007388
     SIGNOFF PARTIAL xcor_tile (not signed off): 1 passed; not run: the other 32 checks
 
-So every check of run tile-10's whole run passes but DRC M4.W.3, which is the
-``tool:`` row: run tile-10 would read SIGNOFF OPEN under this pending list. A
-whole run with it has not been made.
+A second whole run under this pending list (``signoff run
+signoff/xcor_tile.toml -j 14 --record``, 04:13 to 05:15, 3,655 s, with CI and
+the ECO tile's frozen-only run beside it)::
+
+    SIGNOFF OPEN xcor_tile (not signed off): 29 passed; open: drc
+        setup +65.7 ps (SS), hold +7.4 ps (FF); the same figures as the first run
+
+So run tile-10 passes every check but DRC M4.W.3, the ``tool:`` row.
 
 5 Run flat-12
 =============

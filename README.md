@@ -38,14 +38,13 @@ part-12 from its post-route repair on.
 - The late ECO on that database passes `signoff` (SIGNOFF PASS
   xcor_part_eco, run eco-4): setup +44.0 ps, hold +4.7 ps, 73 cells added, 8
   removed (spare flops renamed), none moved or resized, 371 nets routed again.
-- `xcor_tile` (run tile-10): every check passes but DRC M4.W.3 (1,924 markers,
-  the `tool:` row; `make own-bank-pads` stands in and puts every marker on a
-  bank's M4 supply pin): setup +65.7 ps at SS, hold +7.4 ps at FF (run tile-9:
-  -7.76 ps), IR 2.40%, slew and clock slew met. Its whole run reads SIGNOFF
-  FAIL only because the pending row of run tile-9's hold miss was still
-  listed (sign-off flags a row under which nothing fails); the row is removed,
-  and the slack check alone under the new list passes (SIGNOFF PARTIAL, 42 of
-  42). A whole run under the new list has not been made.
+- `xcor_tile` (run tile-10): SIGNOFF OPEN, every check passes but DRC M4.W.3
+  (1,924 markers, the `tool:` row; `make own-bank-pads` stands in and puts
+  every marker on a bank's M4 supply pin): setup +65.7 ps at SS, hold +7.4 ps
+  at FF (run tile-9: -7.76 ps), IR 2.40%, slew and clock slew met. Its first
+  whole run read SIGNOFF FAIL only on the stale pending row of run tile-9's
+  hold miss; with the row removed, a second whole run (3,655 s) reads SIGNOFF
+  OPEN.
 - The ECO build's tile (run eco-5: run tile-10's database with run eco-4's
   partition inside, GDS streamed again) passes every check but two `tool:`
   rows: DRC M4.W.3 (the same markers) and the `[frozen]` check, which stops
@@ -97,8 +96,6 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   database with itself, and the ECO keeps the tile's database byte for byte;
   `make check-eco-tile-kept` stands in. A whole ECO tile run under the current
   pending list has not been made.
-- A whole tile sign-off under the current pending list (run tile-10's whole
-  run predates the removal of its stale hold row).
 - `make signoff` end to end at one commit, with its wall time and peak memory
   (it runs the ECO build and both ECO sign-offs after the released ones). On
   this machine the stages by hand took about 2 h 15 min for the partition and
