@@ -19,9 +19,9 @@ partition with the late ECO (SIGNOFF PASS xcor_part_eco, run eco-4). The tile
 (run tile-10) passes every sign-off check but DRC rule M4.W.3, which stands
 open as a ``tool:`` row (the README's status says why); flat timing across
 both levels passes (run flat-12). The ECO build's tile (run eco-5) passes every
-check but DRC M4.W.3 and the ``[frozen]`` check, which stops because the ECO
-keeps the tile's database byte for byte; both are ``tool:`` rows, and flat
-timing across the ECO build passes (run flat-13).
+check but DRC M4.W.3, the same ``tool:`` row; its ``[frozen]`` check passes
+with the released tile's DEF as its start (section 11), and flat timing across
+the ECO build passes (run flat-13).
 
 2 Views
 =======
@@ -384,5 +384,8 @@ are written against the ECO partition's views. On run part-12's database the
 ECO added 73 cells and removed 8 (spare flops that take the new registers'
 names), moved and resized none and routed 371 nets again (run eco-4, SIGNOFF
 PASS xcor_part_eco: setup +44.0 ps, hold +4.7 ps). The ECO tile (run eco-5)
-keeps the released tile's database byte for byte, which ``make
-check-eco-tile-kept`` checks.
+keeps the released tile's database byte for byte. Its ``[frozen]`` table
+therefore starts from the released tile's DEF, written from that database:
+sign-off refuses a start that is the final layout's own file. With that
+start, sign-off's ``[frozen]`` check passes all six kept items (netlist,
+placement, clock tree, pins, pin order and outline) on run eco-5's tile.

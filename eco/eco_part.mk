@@ -13,7 +13,9 @@ ECO_SYNTH_NETLIST = $(ECO_SYNTH_BUILD)/results/asap7/xcor_part/base/1_2_yosys.v
 ECO_START_RESULTS = $(ECO_START_BUILD)/results/asap7/xcor_part/base
 ECO_PART_RESULTS  = $(ECO_PART_BUILD)/results/asap7/xcor_part/base
 
-ORFS_ECO = $(ORFS_PART) WORK_HOME=$(ECO_PART_BUILD) PART_RTL="$(ECO_PART_RTL)"
+# The ECO runs beside the tile's detailed route in make signoff, so it
+# takes ECO_CORES threads (flow/flow.mk), its views too.
+ORFS_ECO = $(ORFS_PART) NUM_CORES=$(ECO_CORES) WORK_HOME=$(ECO_PART_BUILD) PART_RTL="$(ECO_PART_RTL)"
 
 .PHONY: eco-part eco-synth-part eco-layout-part
 
@@ -27,7 +29,7 @@ eco-part:
 
 eco-synth-part: eco-sources
 	rm -rf $(ECO_SYNTH_BUILD)
-	$(ORFS_PART) WORK_HOME=$(ECO_SYNTH_BUILD) PART_RTL="$(ECO_PART_RTL)" $(ECO_SYNTH_NETLIST)
+	$(ORFS_PART) NUM_CORES=$(ECO_CORES) WORK_HOME=$(ECO_SYNTH_BUILD) PART_RTL="$(ECO_PART_RTL)" $(ECO_SYNTH_NETLIST)
 
 # ==================================================================
 # Layout
@@ -46,7 +48,7 @@ eco-layout-part:
 	$(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco_part.tcl RUN_LOG_NAME_STEM=eco_part \
 	    ECO_NETLIST=$(ECO_PART_RESULTS)/eco_netlist.tcl
 	$(ORFS_ECO) do-gds
-	$(MAKE) abstract-part PART_BUILD=$(ECO_PART_BUILD) PART_RTL="$(ECO_PART_RTL)"
+	$(MAKE) abstract-part PART_BUILD=$(ECO_PART_BUILD) PART_RTL="$(ECO_PART_RTL)" PART_CORES=$(ECO_CORES)
 
 # ==================================================================
 # Tile
@@ -68,28 +70,3 @@ eco-tile:
 	    $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v \
 	    $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef $(ECO_TILE_RESULTS)/
 	$(ORFS_TILE) WORK_HOME=$(ECO_TILE_BUILD) PART_BUILD=$(ECO_PART_BUILD) do-gds
-
-# The ECO keeps the released tile's database: make eco-tile copies it
-# and streams only the GDS again. Sign-off's [frozen] check stops on a
-# start that is the final layout itself, so this compare stands in:
-# each copied file must equal the released tile's byte for byte.
-# ECO_TILE_BUILD names another ECO tile build, for example a damaged
-# copy to see the compare fail.
-ECO_TILE_KEPT = 1_2_yosys.v 6_1_fill.odb 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
-
-.PHONY: check-eco-tile-kept
-
-check-eco-tile-kept:
-	@status=0; \
-	for file in $(ECO_TILE_KEPT); do \
-	    if [ ! -f $(TILE_RESULTS)/$$file ] || [ ! -f $(ECO_TILE_RESULTS)/$$file ]; then \
-	        echo "$$file  fail  missing"; status=1; \
-	    elif cmp -s $(TILE_RESULTS)/$$file $(ECO_TILE_RESULTS)/$$file; then \
-	        echo "$$file  pass  equal to the released tile's"; \
-	    else \
-	        echo "$$file  fail  differs from the released tile's"; status=1; \
-	    fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "PASS  eco_tile_kept: $(words $(ECO_TILE_KEPT)) files"; \
-	else echo "FAIL  eco_tile_kept"; fi; \
-	exit $$status

@@ -66,8 +66,8 @@ export FLOW_SCAN_FREE   = 1
 # plain fill cells the rest after it (FILL_CELLS, set in flow.mk).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/decap.tcl
 # Detailed routing is most of a run and the one step that scales with
-# threads, so it takes eight (the machine has fifteen cores: one
-# route beside a four-thread run). Pinned, so routes repeat exactly.
+# threads. Eight unless a level's config.mk pins another figure.
+# Pinned, so routes repeat exactly.
 export ROUTE_THREADS    = 8
 export DECAP_CELLS      = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
                           DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L

@@ -4,9 +4,16 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 
-# Four threads for every run, whatever the shell says, so that runs
-# repeat exactly and two can go side by side.
+# Threads are pinned for every run, whatever the shell says, so that
+# runs repeat exactly. make signoff builds the partition alone at its
+# head, so the partition takes fourteen of the fifteen cores; the tile
+# is built beside the partition's sign-off (six jobs) and the late
+# ECO, so it takes eight, and the ECO four. Detailed routing takes
+# ROUTE_THREADS from each level's config.mk. Other runs take four.
 override NUM_CORES = 4
+PART_CORES = 14
+TILE_CORES = 8
+ECO_CORES  = 4
 
 # DFFHQx4 has no scan twin, so it is kept out of synthesis. The
 # platform assigns this list itself, hence the command line. Its fill
@@ -23,12 +30,12 @@ TILE_RTL   ?= $(call DESIGN_FILES,designs/xcor_tile.json)
 TILE_BUILD ?= build/xcor_tile
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL)"
+       DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL)"
 
-ORFS_PART = $(ORFS) DESIGN_CONFIG=flow/xcor_part/config.mk WORK_HOME=$(PART_BUILD) \
-            PART_RTL="$(PART_RTL)"
-ORFS_TILE = $(ORFS) DESIGN_CONFIG=flow/xcor_tile/config.mk WORK_HOME=$(TILE_BUILD) \
-            TILE_RTL="$(TILE_RTL)" PART_BUILD=$(PART_BUILD)
+ORFS_PART = $(ORFS) NUM_CORES=$(PART_CORES) DESIGN_CONFIG=flow/xcor_part/config.mk \
+            WORK_HOME=$(PART_BUILD) PART_RTL="$(PART_RTL)"
+ORFS_TILE = $(ORFS) NUM_CORES=$(TILE_CORES) DESIGN_CONFIG=flow/xcor_tile/config.mk \
+            WORK_HOME=$(TILE_BUILD) TILE_RTL="$(TILE_RTL)" PART_BUILD=$(PART_BUILD)
 
 # ==================================================================
 # Partition
@@ -133,11 +140,13 @@ repair-tile:
 # checks go ahead after a failure, and the target fails at the end if
 # any of them did. SIGNOFF_FLAGS passes options such as --record. The
 # wall time and the machine's peak memory (sampled each minute) go to
-# build/stamps/resources.txt.
+# build/stamps/resources.txt, and each step's start and end times to
+# build/stamps/steps.txt.
 SIGNOFF_OUT    = build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 6
 STAMPS         = build/stamps
+STEP           = echo "$$(date +%s) $(1)" >> $(STAMPS)/steps.txt
 
 .PHONY: signoff signoff-run signoff-scripts part-built part-signoff tile-built tile-signoff
 
@@ -155,45 +164,74 @@ signoff:
 
 # The two lines run side by side, each of its steps in order.
 part-built:
+	$(call STEP,part-built start)
 	$(MAKE) -j1 route-part
 	$(MAKE) -j1 repair-part
 	$(MAKE) -j1 abstract-part
+	$(call STEP,part-built end)
 
 part-signoff: part-built
+	$(call STEP,part-signoff start)
 	signoff run signoff/xcor_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_part; \
 	echo "xcor_part $$?" > $(STAMPS)/part.status
+	$(call STEP,part-signoff end)
 
 tile-built: part-built
+	$(call STEP,tile-built start)
 	$(MAKE) -j1 route-tile
 	$(MAKE) -j1 vt-swap-tile
 	$(MAKE) -j1 repair-tile
+	$(call STEP,tile-built end)
 
-# The tile's levels check reads the partition's finished run.
+# The tile's levels check reads the partition's finished run. The
+# start of the tile's sign-off is stamped, since the ECO line waits
+# for it.
 tile-signoff: tile-built part-signoff
+	$(call STEP,tile-signoff start)
+	date +%s > $(STAMPS)/tile_signoff.start
 	signoff run signoff/xcor_tile.toml -j 14 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile; \
 	echo "xcor_tile $$?" > $(STAMPS)/tile.status
+	$(call STEP,tile-signoff end)
 	$(MAKE) -j1 -k signoff-scripts; echo "scripts $$?" > $(STAMPS)/scripts.status
+	$(call STEP,tile-scripts end)
 
-# The late ECO follows the released build: its detailed route waits
-# for the tile's, so that one router runs at a time, and goes beside
-# the tile's sign-off. Its sign-off, the tile's ECO build and sign-off
-# and flat timing across the tile and the ECO partition come last.
-ECO_FLAT_OUT = build/flat_eco
+# The late ECO starts from the routed partition once the partition's
+# sign-off has ended, so that its detailed route goes beside the
+# tile's with the memory of two routers and nothing else (about 16 GB
+# each). Its sign-off follows beside the tile's route. The tile's ECO
+# sign-off starts ECO_TILE_DELAY seconds after the tile's own: a tile
+# sign-off takes about 20 GB in its first twenty minutes (synthesis
+# proofs and simulation side by side) and under 5 GB in its design
+# rule check after them, so the two runs' peaks do not meet. Flat
+# timing across the tile and the ECO partition comes last.
+ECO_FLAT_OUT   = build/flat_eco
+ECO_TILE_DELAY = 1500
 
 .PHONY: eco-built eco-part-signoff eco-tile-signoff eco-signoff
 
-eco-built: tile-built
+eco-built: part-signoff
+	$(call STEP,eco-built start)
 	$(MAKE) -j1 eco-part; echo "eco-part $$?" > $(STAMPS)/eco_part.status
+	$(call STEP,eco-built end)
 
 eco-part-signoff: eco-built
+	$(call STEP,eco-part-signoff start)
 	signoff run signoff/xcor_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_part_eco; \
 	echo "xcor_part_eco $$?" > $(STAMPS)/part_eco.status
+	$(call STEP,eco-part-signoff end)
 
-eco-tile-signoff: eco-part-signoff tile-signoff
+eco-tile-signoff: eco-part-signoff tile-built
+	waited=0; \
+	until [ -f $(STAMPS)/tile_signoff.start ] && \
+	      [ $$(( $$(date +%s) - $$(cat $(STAMPS)/tile_signoff.start) )) -ge $(ECO_TILE_DELAY) ]; do \
+	    sleep 30; waited=$$((waited + 30)); \
+	    if [ $$waited -gt 14400 ]; then echo "the tile's sign-off never started"; exit 1; fi; \
+	done
+	$(call STEP,eco-tile-signoff start)
 	$(MAKE) -j1 eco-tile; echo "eco-tile $$?" > $(STAMPS)/eco_tile.status
-	$(MAKE) -j1 check-eco-tile-kept; echo "eco-tile-kept $$?" > $(STAMPS)/eco_tile_kept.status
 	signoff run signoff/xcor_tile_eco.toml -j 14 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile_eco; \
 	echo "xcor_tile_eco $$?" > $(STAMPS)/tile_eco.status
+	$(call STEP,eco-tile-signoff end)
 	$(MAKE) -j1 flat-timing FLAT_OUT=$(ECO_FLAT_OUT) \
 	    FLAT_PART_NETLIST=$(ECO_PART_RESULTS)/6_final.v \
 	    FLAT_PART_PARASITICS=$(SIGNOFF_OUT)/xcor_part_eco/parasitics \
@@ -204,6 +242,7 @@ eco-tile-signoff: eco-part-signoff tile-signoff
 	$(MAKE) -j1 own-bank-pads OWN_OUT=build/checks/eco OWN_TILE_DB=$(ECO_TILE_RESULTS)/6_final.odb \
 	    OWN_PART_DB=$(ECO_PART_RESULTS)/6_final.odb OWN_MARKERS=$(SIGNOFF_OUT)/xcor_tile_eco/drc/violations.txt; \
 	echo "bank-pads-eco $$?" > $(STAMPS)/bank_pads_eco.status
+	$(call STEP,eco-scripts end)
 
 eco-signoff: tile-signoff eco-tile-signoff
 

@@ -228,6 +228,11 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1
 
+# The router takes the level's pinned ROUTE_THREADS, as in the flow's
+# own detailed route.
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+}
 set tries 0
 while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} err]} {
     incr tries

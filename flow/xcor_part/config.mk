@@ -84,3 +84,8 @@ export REPAIR_HOLD_MARGIN = 8
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# make signoff builds the partition alone at its head: its detailed
+# routes (the flow's and the post-route repair's) take fourteen
+# threads. Pinned, so routes repeat exactly.
+export ROUTE_THREADS = 14

@@ -133,3 +133,8 @@ export REPAIR_HOLD_MARGIN = 2
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The tile's detailed route goes beside the late ECO's four-thread
+# run in make signoff, so it takes ten threads. Pinned, so routes
+# repeat exactly.
+export ROUTE_THREADS = 10
