@@ -22,16 +22,18 @@ is the empty square at the north-east corner.
 
 ## Status
 
-Not signed off as a whole: the tile's DRC rule M4.W.3 and the ECO tile's
-`[frozen]` check stand open as `tool:` rows, and one `make signoff` at one
-commit has not been run with this round's fixes. The latest figures come from
-the third closure round (record `runs/signoff_run3.rst`) at commit `fb5f853`
-for the tile's build, and the second (`runs/signoff_run2.rst`) for the
-partition and its late ECO; the layout picture is run tile-10. This round's
-flow scripts read the parasitics before the constraints at both levels; run
-part-12 was built before that change (its abstract's hold-slack file was
-written again with it), so a partition built at this commit may differ from
-part-12 from its post-route repair on.
+Not signed off as a whole: the tile's DRC rule M4.W.3 stands open as a
+`tool:` row at the tile and at the ECO tile, and one `make signoff` at one
+commit has not yet finished. The release run, `make signoff` from a clean
+clone of commit `73e3d09` with an empty build folder, started at 06:32 on
+2026-12-23; its figures are not in this file yet. The figures below come
+from the third closure round (record `runs/signoff_run3.rst`) at commit
+`fb5f853` for the tile's build, and the second (`runs/signoff_run2.rst`)
+for the partition and its late ECO; the layout picture is run tile-10.
+Since then, the flow scripts read the parasitics before the constraints at
+both levels, and commit `73e3d09` gave the partition's detailed routes
+fourteen threads and the tile's ten, so a build at this commit differs from
+part-12 and tile-10 from their detailed routes on.
 
 - `xcor_part` passes `signoff` (SIGNOFF PASS, run part-12): setup +44.6 ps at
   SS, hold +4.3 ps at FF, utilization 53.2%, IR 0.41%.
@@ -46,12 +48,13 @@ part-12 from its post-route repair on.
   hold miss; with the row removed, a second whole run (3,655 s) reads SIGNOFF
   OPEN.
 - The ECO build's tile (run eco-5: run tile-10's database with run eco-4's
-  partition inside, GDS streamed again) passes every check but two `tool:`
-  rows: DRC M4.W.3 (the same markers) and the `[frozen]` check, which stops
-  because its start, the released tile's database, is byte for byte the ECO
-  tile's (the command refuses to compare a layout with itself);
-  `make check-eco-tile-kept` stands in and finds all seven kept files equal.
-  Its whole run reads SIGNOFF FAIL, since both rows are new in this commit.
+  partition inside, GDS streamed again) passes every check but DRC M4.W.3
+  (the same markers, a `tool:` row). Its `[frozen]` check stopped in the
+  whole run, because its start, the released tile's database, is byte for
+  byte the ECO tile's and the command refuses a start that is the final
+  layout itself; with the released tile's DEF as the start it passes all six
+  kept items (netlist, placement, clock tree, pins, pin order, outline;
+  `--only frozen` on eco-5, signoff 1.6d).
 - Flat timing across tile-10 and part-12 (run flat-12) passes in both modes at
   SS and FF: setup +41.1 ps, hold +6.9 ps, all 64 port budgets (the largest
   inside share 294.5 of 364 ps) and all 32 hold budgets. Across the ECO build
@@ -91,17 +94,12 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - Tile DRC, M4.W.3 (`tool:` rows for `xcor_tile` and `xcor_tile_eco`):
   1,924 markers on the partition grid's V4 pads over the banks' M4 supply
-  pins, tried again with the banks' kit LEF; `make own-bank-pads` stands in.
-- The ECO tile's `[frozen]` check (`tool:` row): sign-off will not compare a
-  database with itself, and the ECO keeps the tile's database byte for byte;
-  `make check-eco-tile-kept` stands in. A whole ECO tile run under the current
-  pending list has not been made.
+  pins, tried again with the banks' kit LEF and again on signoff 1.6d;
+  `make own-bank-pads` stands in.
 - `make signoff` end to end at one commit, with its wall time and peak memory
-  (it runs the ECO build and both ECO sign-offs after the released ones). On
-  this machine the stages by hand took about 2 h 15 min for the partition and
-  2 h 30 min for the tile, so the whole run is likely over the six hours that
-  the closure issue allows; not measured.
-- Release 1.0, which waits for the two items above.
+  (it runs the ECO build and both ECO sign-offs beside the released ones).
+  The run at commit `73e3d09` had not finished when this file was written.
+- Release 1.0, which waits for that run.
 - Six surviving mutants, listed with their reasons in the plan's verification
   section.
 
@@ -148,11 +146,12 @@ Other targets: `make synth-part`, `make place-part`, `make route-part`,
 `make repair-part`, `make abstract-part`, `make synth-tile`, `make place-tile`,
 `make route-tile`, `make vt-swap-tile`, `make repair-tile`, `make flat-timing`,
 `make own-checks`, `make unit-paths-part`, `make eco-sources`, `make eco-part`,
-`make eco-tile`, `make check-eco-tile-kept`, `make handoff`
-and `make signoff`. `make signoff` builds both levels from the sources and
-runs the sign-off and every own check, the partition's sign-off beside the
-tile's build, and writes its wall time and peak memory to
-`build/stamps/resources.txt`.
+`make eco-tile`, `make handoff` and `make signoff`. `make signoff` builds
+both levels from the sources and runs the sign-off and every own check, the
+partition's sign-off and the late ECO beside the tile's build and the ECO
+tile's sign-off beside the tile's, and writes its wall time and peak memory
+to `build/stamps/resources.txt` and each step's start and end to
+`build/stamps/steps.txt`.
 
 ## Layout of the repository
 
