@@ -199,13 +199,11 @@ tile-signoff: tile-built part-signoff
 # sign-off has ended, so that its detailed route goes beside the
 # tile's with the memory of two routers and nothing else (about 16 GB
 # each). Its sign-off follows beside the tile's route. The tile's ECO
-# sign-off starts ECO_TILE_DELAY seconds after the tile's own: a tile
-# sign-off takes about 20 GB in its first twenty minutes (synthesis
-# proofs and simulation side by side) and under 5 GB in its design
-# rule check after them, so the two runs' peaks do not meet. Flat
-# timing across the tile and the ECO partition comes last.
+# sign-off follows the tile's own: started 25 minutes after it (the
+# release run at 73e3d09), the two runs filled the 48 GB and the
+# out-of-memory killer stopped the ECO one. Flat timing across the
+# tile and the ECO partition comes last.
 ECO_FLAT_OUT   = build/flat_eco
-ECO_TILE_DELAY = 1500
 
 .PHONY: eco-built eco-part-signoff eco-tile-signoff eco-signoff
 
@@ -220,13 +218,7 @@ eco-part-signoff: eco-built
 	echo "xcor_part_eco $$?" > $(STAMPS)/part_eco.status
 	$(call STEP,eco-part-signoff end)
 
-eco-tile-signoff: eco-part-signoff tile-built
-	waited=0; \
-	until [ -f $(STAMPS)/tile_signoff.start ] && \
-	      [ $$(( $$(date +%s) - $$(cat $(STAMPS)/tile_signoff.start) )) -ge $(ECO_TILE_DELAY) ]; do \
-	    sleep 30; waited=$$((waited + 30)); \
-	    if [ $$waited -gt 14400 ]; then echo "the tile's sign-off never started"; exit 1; fi; \
-	done
+eco-tile-signoff: eco-part-signoff tile-signoff
 	$(call STEP,eco-tile-signoff start)
 	$(MAKE) -j1 eco-tile; echo "eco-tile $$?" > $(STAMPS)/eco_tile.status
 	signoff run signoff/xcor_tile_eco.toml -j 14 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/xcor_tile_eco; \

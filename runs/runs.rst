@@ -49,6 +49,11 @@ tile-10 xcor_tile, part-12      sign-off (OPEN)  +65.7   0    +7.4     0        
 flat-12 tile-10 and part-12     flat timing      +41.1   0    +6.9     --        --      --
 eco-5   xcor_tile_eco, tile-10  sign-off (FAIL)  +65.7   0    +7.4     0         1,924   --
 flat-13 tile-10 and eco-4       flat timing      +40.6   0    +7.2     --        --      --
+part-13 xcor_part, make all     sign-off (PASS)  +44.6   0    +7.2     0         0       --
+eco-6   xcor_part_eco, part-13  sign-off (PASS)  +44.1   0    +7.6     0         0       --
+tile-11 xcor_tile, make all     sign-off (OPEN)  +99.6   0    +10.7    0         1,924   --
+flat-14 tile-11 and part-13     flat timing      --      --   +7.1     --        --      --
+eco-7   xcor_tile_eco, tile-11  sign-off killed  --      --   --       --        --      --
 ======= ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -119,3 +124,8 @@ hold miss that it mended, and its second reads SIGNOFF OPEN on the DRC
 budget met), run eco-5 (the tile's GDS streamed again with run eco-4's
 partition, and its sign-off) and run flat-13 (flat timing across the ECO
 build).
+
+``signoff_run4.rst`` records the first whole ``make signoff`` (commit
+``73e3d09``, 4 h 48 min): runs part-13, eco-6, tile-11 and flat-14 pass (the
+tile OPEN on its DRC ``tool:`` row); the ECO tile's sign-off (eco-7) was
+killed for memory beside the tile's, so the run is not the release.

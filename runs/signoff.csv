@@ -1,44 +1,44 @@
 name,figure,value
 xcor_part,bench_samples_per_cycle,16
-xcor_part,cell_area_um2,7358.83
+xcor_part,cell_area_um2,7359.04
 xcor_part,core_area_um2,16661.1
 xcor_part,die_area_um2,16796.2
 xcor_part,excepted_endpoints,0
 xcor_part,exceptions,2
-xcor_part,hold_slack_ns,0.004306
+xcor_part,hold_slack_ns,0.007195
 xcor_part,period_ns,0.909
-xcor_part,power_mw,51.1082
-xcor_part,setup_slack_ns,0.044619
+xcor_part,power_mw,51.1086
+xcor_part,setup_slack_ns,0.044615
 xcor_part,synth_cells,49582
 xcor_part,timed_endpoints,30930
-xcor_part,wire_length_um,199917
+xcor_part,wire_length_um,199918
 xcor_part_eco,bench_samples_per_cycle,16
-xcor_part_eco,cell_area_um2,7363.75
+xcor_part_eco,cell_area_um2,7363.95
 xcor_part_eco,core_area_um2,16661.1
 xcor_part_eco,die_area_um2,16796.2
 xcor_part_eco,excepted_endpoints,0
 xcor_part_eco,exceptions,2
-xcor_part_eco,hold_slack_ns,0.004681
+xcor_part_eco,hold_slack_ns,0.007553
 xcor_part_eco,period_ns,0.909
-xcor_part_eco,power_mw,51.1139
-xcor_part_eco,setup_slack_ns,0.044012
+xcor_part_eco,power_mw,51.1146
+xcor_part_eco,setup_slack_ns,0.044079
 xcor_part_eco,synth_cells,48505
 xcor_part_eco,timed_endpoints,30946
-xcor_part_eco,wire_length_um,202005
+xcor_part_eco,wire_length_um,202007
 xcor_tile,bench_samples_per_cycle,16
-xcor_tile,cell_area_um2,2830.72
+xcor_tile,cell_area_um2,2824.58
 xcor_tile,core_area_um2,107990
 xcor_tile,die_area_um2,108471
 xcor_tile,excepted_endpoints,762
 xcor_tile,exceptions,14
-xcor_tile,hold_slack_ns,0.007388
+xcor_tile,hold_slack_ns,0.010656
 xcor_tile,max_delays_ns,0.909
 xcor_tile,period_ns,0.909
-xcor_tile,power_mw,231.126
-xcor_tile,setup_slack_ns,0.065665
+xcor_tile,power_mw,231.101
+xcor_tile,setup_slack_ns,0.099588
 xcor_tile,synth_cells,14323
 xcor_tile,timed_endpoints,14851
-xcor_tile,wire_length_um,187579
+xcor_tile,wire_length_um,186452
 xcor_tile_eco,bench_samples_per_cycle,16
 xcor_tile_eco,cell_area_um2,2830.72
 xcor_tile_eco,core_area_um2,107990

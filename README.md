@@ -22,18 +22,20 @@ is the empty square at the north-east corner.
 
 ## Status
 
-Not signed off as a whole: the tile's DRC rule M4.W.3 stands open as a
-`tool:` row at the tile and at the ECO tile, and one `make signoff` at one
-commit has not yet finished. The release run, `make signoff` from a clean
-clone of commit `73e3d09` with an empty build folder, started at 06:32 on
-2026-12-23; its figures are not in this file yet. The figures below come
-from the third closure round (record `runs/signoff_run3.rst`) at commit
-`fb5f853` for the tile's build, and the second (`runs/signoff_run2.rst`)
-for the partition and its late ECO; the layout picture is run tile-10.
-Since then, the flow scripts read the parasitics before the constraints at
-both levels, and commit `73e3d09` gave the partition's detailed routes
-fourteen threads and the tile's ten, so a build at this commit differs from
-part-12 and tile-10 from their detailed routes on.
+Not signed off as a whole, and not released. The first whole `make signoff`
+(commit `73e3d09`, record `runs/signoff_run4.rst`, 4 h 48 min, peak memory
+47.6 of 48 GB) gave SIGNOFF PASS for `xcor_part` (run part-13: setup
++44.6 ps, hold +7.2 ps) and for the late ECO `xcor_part_eco` (run eco-6:
+setup +44.1 ps, hold +7.6 ps, 73 cells added, 380 nets routed again),
+SIGNOFF OPEN for `xcor_tile` with nothing open but the DRC M4.W.3 `tool:` row
+(run tile-11: setup +99.6 ps, hold +10.7 ps, IR 2.40%), flat timing passing
+in both modes at SS and FF with every hold budget met (run flat-14), and
+every own check passing. The ECO tile's sign-off, started 25 minutes after
+the tile's, was killed by the out-of-memory killer (exit 137), so the ECO
+build has no tile verdict from that run; the next commit makes it wait for
+the tile's sign-off to end. The bullets below are the earlier runs by hand
+(records `runs/signoff_run2.rst` and `runs/signoff_run3.rst`); the layout
+picture is run tile-10.
 
 - `xcor_part` passes `signoff` (SIGNOFF PASS, run part-12): setup +44.6 ps at
   SS, hold +4.3 ps at FF, utilization 53.2%, IR 0.41%.
@@ -96,9 +98,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   1,924 markers on the partition grid's V4 pads over the banks' M4 supply
   pins, tried again with the banks' kit LEF and again on signoff 1.6d;
   `make own-bank-pads` stands in.
-- `make signoff` end to end at one commit, with its wall time and peak memory
-  (it runs the ECO build and both ECO sign-offs beside the released ones).
-  The run at commit `73e3d09` had not finished when this file was written.
+- `make signoff` end to end at one commit with every level judged: the run
+  at `73e3d09` lost the ECO tile's sign-off to memory. With the ECO tile's
+  sign-off after the tile's, its step times give about 5 h 35 min; not
+  measured.
 - Release 1.0, which waits for that run.
 - Six surviving mutants, listed with their reasons in the plan's verification
   section.
@@ -149,7 +152,7 @@ Other targets: `make synth-part`, `make place-part`, `make route-part`,
 `make eco-tile`, `make handoff` and `make signoff`. `make signoff` builds
 both levels from the sources and runs the sign-off and every own check, the
 partition's sign-off and the late ECO beside the tile's build and the ECO
-tile's sign-off beside the tile's, and writes its wall time and peak memory
+tile's sign-off after the tile's, and writes its wall time and peak memory
 to `build/stamps/resources.txt` and each step's start and end to
 `build/stamps/steps.txt`.
 
