@@ -14,14 +14,17 @@ partition stays on M1 to M6. The core clock ``clk`` runs at 1.1 GHz and the
 fabric clock ``hclk`` at 500 MHz. The ports, registers and protocols are those
 of Lyndon-XCOR Correlator Tile: Interface, sections I-1 to I-6.
 
-The partition is signed off (SIGNOFF PASS, run part-12), and so is the
-partition with the late ECO (SIGNOFF PASS xcor_part_eco, run eco-4). The tile
-(run tile-10) passes every sign-off check but DRC rule M4.W.3, which stands
-open as a ``tool:`` row (the README's status says why); flat timing across
-both levels passes (run flat-12). The ECO build's tile (run eco-5) passes every
-check but DRC M4.W.3, the same ``tool:`` row; its ``[frozen]`` check passes
-with the released tile's DEF as its start (section 11), and flat timing across
-the ECO build passes (run flat-13).
+The figures of this note come from the release 1.0 run, one ``make
+signoff`` at commit ``8134e73`` (record ``runs/signoff_run5.rst``). The
+partition is signed off (SIGNOFF PASS, run part-14), and so is the partition
+with the late ECO (SIGNOFF PASS xcor_part_eco, run eco-8). The tile (run
+tile-12) passes every sign-off check but DRC rule M4.W.3, which stands open as
+a ``tool:`` row (the README's status says why), so it reads SIGNOFF OPEN and
+is not signed off; flat timing across both levels passes (run flat-16). The
+ECO build's tile (run eco-9) passes every check but DRC M4.W.3, the same
+``tool:`` row; its ``[frozen]`` check passes with the released tile's DEF as
+its start (section 11), and flat timing across the ECO build passes (run
+flat-17).
 
 2 Views
 =======
@@ -212,20 +215,20 @@ session then judges these items:
 - ``top_to_partition``, ``partition_to_top`` and ``adc_to_partition``: the
   worst setup and hold slack of the paths across the boundary.
 
-The results below are those of run flat-12, across run tile-10 and run
-part-12 with both levels' sign-off parasitics, and of run flat-13, across run
-tile-10 with the ECO partition of run eco-4 (record ``runs/signoff_run3.rst``).
+The results below are those of run flat-16, across run tile-12 and run
+part-14 with both levels' sign-off parasitics, and of run flat-17, across run
+tile-12 with the ECO partition of run eco-8 (record ``runs/signoff_run5.rst``).
 
 =============================  ====================================  ===========================  =====================
-Item                           Requirement                           Run flat-12                  Run flat-13 (ECO)
+Item                           Requirement                           Run flat-16                  Run flat-17 (ECO)
 =============================  ====================================  ===========================  =====================
-Port budgets, SS               inside share within the budget        64 of 64 met                 64 of 64 met
-Largest inside share, SS       at most the budget, 364 ps            294.5 ps (u_part2 scan_out)  294.1 ps (the same)
-Hold budgets, FF and SS        earliest arrival at least the budget  32 of 32 met                 32 of 32 met
-Setup, SS, whole tile          slack at least 0                      +41.1 ps                     +40.6 ps
-Hold, FF, whole tile           slack at least 0                      +6.9 ps                      +7.2 ps
-Setup across the boundary, SS  slack at least 0                      +88.8 ps (ADC lane)          +88.8 ps (ADC lane)
-Hold across the boundary, FF   slack at least 0                      +6.9 ps (u_part1 out)        +7.2 ps (u_part1 out)
+Port budgets, SS               inside share within the budget        64 of 64 met                 @E_BUD@
+Largest inside share, SS       at most the budget, 364 ps            297.6 ps (u_part1 scan_out)  @E_LARGE@
+Hold budgets, FF and SS        earliest arrival at least the budget  36 of 36 met                 @E_HB@
+Setup, SS, whole tile          slack at least 0                      +42.4 ps                     @E_SU@
+Hold, FF, whole tile           slack at least 0                      +7.1 ps                      @E_HO@
+Setup across the boundary, SS  slack at least 0                      +89.1 ps (ADC lane)          @E_XSU@
+Hold across the boundary, FF   slack at least 0                      +7.1 ps (u_part1 out)        @E_XHO@
 =============================  ====================================  ===========================  =====================
 
 Every session passes in both modes. The tile gives every partition input whose
@@ -233,7 +236,7 @@ driver lies more than 50 um from its pin a ``BUFx4_ASAP7_75t_R`` beside the
 pin, as the partition's own runs assume; before that (run flat-11) u_part3's
 ``cfg_threshold`` and ``sk_flag_valid`` read 366.3 and 380.7 ps inside, and
 now 239.6 and 233.3 ps. The tightest hold budget is u_part2's ``ct_in``, whose
-earliest arrival at FF is 21.7 ps against its 15 ps budget (run flat-12).
+earliest arrival at FF is 19.4 ps against its 15 ps budget (run flat-16).
 
 6 Pin Order
 ===========
@@ -308,13 +311,13 @@ below, the sum by ``make ir-sum``.
 ==========  =====  ======  ======  ================================
 Level       Limit  VDD     VSS     Run
 ==========  =====  ======  ======  ================================
-Partition   0.5%   0.41%   0.39%   part-12
-Tile        2.5%   2.40%   2.36%   tile-10
-Sum         3%     2.81%   2.75%   part-12 and tile-10
+Partition   0.5%   0.41%   0.39%   part-14
+Tile        2.5%   2.40%   2.36%   tile-12
+Sum         3%     2.81%   2.75%   part-14 and tile-12
 ==========  =====  ======  ======  ================================
 
 Sign-off's workload power at the typical corner is 231.1 mW for the whole tile
-(run tile-10), of which 226.7 mW is in its macros: the four partitions, as
+(run tile-12), of which 226.7 mW is in its macros: the four partitions, as
 their views give it, and the three dump register files.
 
 9 Estimated Figures
@@ -380,12 +383,12 @@ released side and compares the pin orders and outlines of the two.
 The ECO therefore changes the GDS of both levels and the partition's netlist,
 parasitics and timing views. The tile's database, and with it its netlist, LEF
 and pins, is that of the released build, and its Liberty views of the ECO side
-are written against the ECO partition's views. On run part-12's database the
+are written against the ECO partition's views. On run part-14's database the
 ECO added 73 cells and removed 8 (spare flops that take the new registers'
-names), moved and resized none and routed 371 nets again (run eco-4, SIGNOFF
-PASS xcor_part_eco: setup +44.0 ps, hold +4.7 ps). The ECO tile (run eco-5)
+names), moved and resized none and routed 380 nets again (run eco-8, SIGNOFF
+PASS xcor_part_eco: setup +44.1 ps, hold +7.6 ps). The ECO tile (run eco-9)
 keeps the released tile's database byte for byte. Its ``[frozen]`` table
 therefore starts from the released tile's DEF, written from that database:
 sign-off refuses a start that is the final layout's own file. With that
 start, sign-off's ``[frozen]`` check passes all six kept items (netlist,
-placement, clock tree, pins, pin order and outline) on run eco-5's tile.
+placement, clock tree, pins, pin order and outline) on run eco-9's tile.

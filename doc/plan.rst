@@ -763,9 +763,19 @@ sk_edge   an SK test just past ``SK_HIGH``, decided by a carry that bits 16
 The workload run measures 16.00 samples per cycle: every sample of its frames
 reaches a checked image, and the tile never stalls.
 
-The sign-off's mutants that survive these runs are listed below with the
-reason that no run of the bench reaches them. No run deposits a value inside
-the design, because the mutant and gate-level builds are flat netlists.
+The sign-off's mutants that survive these runs are listed below with the reason
+that no run of the bench reaches them. No run deposits a value inside the
+design, because the mutant and gate-level builds are flat netlists and the
+sign-off's bench rules do not let a bench reach inside the design under test.
+Neither long counter (part 0, tile 3) can be started near its wrap through the
+register interface either: no AHB-Lite register writes a committed-frame count
+or the frame counter, and a register that did would be an RTL change after the
+freeze made only to reach a mutant. Partition mutants 13, 16, 18 and 90 change
+the partition's behaviour only for inputs that the tile never gives it (frame
+starts off their 1,024-cycle period, a reset of one edge), and the bench drives
+the tile's ports alone, so they survive as unobservable from the tile. The bars
+allow for them: the partition catches 26 of 30 and 19 of 20 control mutants
+(run part-14), the tile 29 of 30 and 20 of 20 (run tile-12).
 
 =====  =========  ==============================================================
 Level  Mutant     Why it survives

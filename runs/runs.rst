@@ -54,6 +54,12 @@ eco-6   xcor_part_eco, part-13  sign-off (PASS)  +44.1   0    +7.6     0        
 tile-11 xcor_tile, make all     sign-off (OPEN)  +99.6   0    +10.7    0         1,924   --
 flat-14 tile-11 and part-13     flat timing      --      --   +7.1     --        --      --
 eco-7   xcor_tile_eco, tile-11  sign-off killed  --      --   --       --        --      --
+part-14 xcor_part, release 1.0  sign-off (PASS)  +44.6   0    +7.2     0         0       --
+eco-8   xcor_part_eco, part-14  sign-off (PASS)  +44.1   0    +7.6     0         0       --
+tile-12 xcor_tile, release 1.0  sign-off (OPEN)  +99.6   0    +10.7    0         1,924   --
+flat-16 tile-12 and part-14     flat timing      +42.4   0    +7.1     --        --      --
+eco-9   xcor_tile_eco, tile-12  sign-off (OPEN)  +99.6   0    +10.7    0         1,924   --
+flat-17 tile-12 and eco-8       flat timing      +41.9   0    +7.8     --        --      --
 ======= ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -129,3 +135,9 @@ build).
 ``73e3d09``, 4 h 48 min): runs part-13, eco-6, tile-11 and flat-14 pass (the
 tile OPEN on its DRC ``tool:`` row); the ECO tile's sign-off (eco-7) was
 killed for memory beside the tile's, so the run is not the release.
+
+``signoff_run5.rst`` records the release 1.0 run, the second whole ``make
+signoff`` (commit ``8134e73``, 5 h 44 min): runs part-14 and eco-8 pass, the
+tile (tile-12) and the ECO build's tile (eco-9) are OPEN on their DRC
+``tool:`` rows alone, and flat timing of both builds (flat-16, flat-17) and
+every own check pass.

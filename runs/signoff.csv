@@ -40,16 +40,16 @@ xcor_tile,synth_cells,14323
 xcor_tile,timed_endpoints,14851
 xcor_tile,wire_length_um,186452
 xcor_tile_eco,bench_samples_per_cycle,16
-xcor_tile_eco,cell_area_um2,2830.72
+xcor_tile_eco,cell_area_um2,2824.58
 xcor_tile_eco,core_area_um2,107990
 xcor_tile_eco,die_area_um2,108471
 xcor_tile_eco,excepted_endpoints,762
 xcor_tile_eco,exceptions,14
-xcor_tile_eco,hold_slack_ns,0.007388
+xcor_tile_eco,hold_slack_ns,0.010656
 xcor_tile_eco,max_delays_ns,0.909
 xcor_tile_eco,period_ns,0.909
-xcor_tile_eco,power_mw,231.149
-xcor_tile_eco,setup_slack_ns,0.065665
+xcor_tile_eco,power_mw,231.125
+xcor_tile_eco,setup_slack_ns,0.099576
 xcor_tile_eco,synth_cells,14323
 xcor_tile_eco,timed_endpoints,14851
-xcor_tile_eco,wire_length_um,187579
+xcor_tile_eco,wire_length_um,186452

@@ -13,64 +13,48 @@ AHB-Lite slave on a 500 MHz fabric clock.
 
 ![Routed tile](runs/xcor_tile_routed.png)
 
-The routed tile (389.664 x 278.37 um, run tile-10), drawn from its GDS by
-`flow/scripts/layout_png.py` with the top level's own wires only: M2 grey, M3
-green, M4 orange, M6 red, M7 purple (the north-south M7 supply straps every
-2.7 um dominate the picture). The four partitions stand along the south edge,
-the band of top logic with the three dump SRAMs above them, and the keep-out
-is the empty square at the north-east corner.
+The routed tile of release 1.0 (389.664 x 278.37 um, run tile-12), drawn from
+its GDS by `flow/scripts/layout_png.py` with the top level's own wires only:
+M2 grey, M3 green, M4 orange, M6 red, M7 purple (the north-south M7 supply
+straps every 2.7 um dominate the picture). The four partitions stand along the
+south edge, the band of top logic with the three dump SRAMs above them, and
+the keep-out is the empty square at the north-east corner.
 
 ## Status
 
-Not signed off as a whole, and not released. The first whole `make signoff`
-(commit `73e3d09`, record `runs/signoff_run4.rst`, 4 h 48 min, peak memory
-47.6 of 48 GB) gave SIGNOFF PASS for `xcor_part` (run part-13: setup
-+44.6 ps, hold +7.2 ps) and for the late ECO `xcor_part_eco` (run eco-6:
-setup +44.1 ps, hold +7.6 ps, 73 cells added, 380 nets routed again),
-SIGNOFF OPEN for `xcor_tile` with nothing open but the DRC M4.W.3 `tool:` row
-(run tile-11: setup +99.6 ps, hold +10.7 ps, IR 2.40%), flat timing passing
-in both modes at SS and FF with every hold budget met (run flat-14), and
-every own check passing. The ECO tile's sign-off, started 25 minutes after
-the tile's, was killed by the out-of-memory killer (exit 137), so the ECO
-build has no tile verdict from that run; the next commit makes it wait for
-the tile's sign-off to end. The bullets below are the earlier runs by hand
-(records `runs/signoff_run2.rst` and `runs/signoff_run3.rst`); the layout
-picture is run tile-10.
+Release 1.0 is commit `8134e73`: one `make signoff` from a clean clone of it
+with an empty build folder (record `runs/signoff_run5.rst`, 5 h 44 min, peak
+memory 38.9 of 48 GB) built both levels and the late ECO and judged every
+level. The design is not
+signed off as a whole: the tile and the ECO build's tile read SIGNOFF OPEN,
+with nothing open but the DRC M4.W.3 `tool:` rows in `signoff/pending`.
+Every other verdict of that run is a pass, and all figures below come from it.
 
-- `xcor_part` passes `signoff` (SIGNOFF PASS, run part-12): setup +44.6 ps at
-  SS, hold +4.3 ps at FF, utilization 53.2%, IR 0.41%.
-- The late ECO on that database passes `signoff` (SIGNOFF PASS
-  xcor_part_eco, run eco-4): setup +44.0 ps, hold +4.7 ps, 73 cells added, 8
-  removed (spare flops renamed), none moved or resized, 371 nets routed again.
-- `xcor_tile` (run tile-10): SIGNOFF OPEN, every check passes but DRC M4.W.3
+- `xcor_part` (run part-14): SIGNOFF PASS. Setup +44.6 ps at SS, hold +7.2 ps
+  at FF, utilization 53.25%, IR 0.41%.
+- `xcor_part_eco`, the late ECO on part-14's database (run eco-8): SIGNOFF
+  PASS. Setup +44.1 ps, hold +7.6 ps, 73 cells added, 8 removed (spare flops
+  renamed), none moved or resized, 380 nets routed again.
+- `xcor_tile` (run tile-12): SIGNOFF OPEN, every check passes but DRC M4.W.3
   (1,924 markers, the `tool:` row; `make own-bank-pads` stands in and puts
-  every marker on a bank's M4 supply pin): setup +65.7 ps at SS, hold +7.4 ps
-  at FF (run tile-9: -7.76 ps), IR 2.40%, slew and clock slew met. Its first
-  whole run read SIGNOFF FAIL only on the stale pending row of run tile-9's
-  hold miss; with the row removed, a second whole run (3,655 s) reads SIGNOFF
-  OPEN.
-- The ECO build's tile (run eco-5: run tile-10's database with run eco-4's
-  partition inside, GDS streamed again) passes every check but DRC M4.W.3
-  (the same markers, a `tool:` row). Its `[frozen]` check stopped in the
-  whole run, because its start, the released tile's database, is byte for
-  byte the ECO tile's and the command refuses a start that is the final
-  layout itself; with the released tile's DEF as the start it passes all six
-  kept items (netlist, placement, clock tree, pins, pin order, outline;
-  `--only frozen` on eco-5, signoff 1.6d).
-- Flat timing across tile-10 and part-12 (run flat-12) passes in both modes at
-  SS and FF: setup +41.1 ps, hold +6.9 ps, all 64 port budgets (the largest
-  inside share 294.5 of 364 ps) and all 32 hold budgets. Across the ECO build
-  (run flat-13) it passes too: setup +40.6 ps, hold +7.2 ps, 64 of 64 and 32
-  of 32 budgets. IR sum 2.81% (VDD) and 2.75% (VSS) against 3%, in both
-  builds.
-- The project's own checks pass on tile-10 and part-12: floorplan of both
+  every marker on a bank's M4 supply pin). Setup +99.6 ps at SS, hold
+  +10.7 ps at FF, IR 2.40%, clock skew 60.9 ps.
+- The ECO build's tile (run eco-9: tile-12's database with eco-8's partition
+  inside, GDS streamed again): SIGNOFF OPEN on the same DRC M4.W.3 `tool:` row
+  alone; its `[frozen]` check keeps all six items (netlist, placement, clock
+  tree, pins, pin order, outline) from the released tile's DEF.
+- Flat timing across tile-12 and part-14 (run flat-16) passes in both modes
+  at SS and FF: setup +42.4 ps, hold +7.1 ps, all 64 port budgets (the largest
+  inside share 297.6 of 364 ps) and all 36 hold budgets. Across the ECO build
+  (run flat-17): setup +41.9 ps, hold +7.8 ps, 64 of 64 and 36 of 36 budgets.
+- The project's own checks pass on the release build: floorplan of both
   levels, corner turn, scan shift, four-state propagation, SLVT share, pin
-  order and bank pads.
-- `make handoff` wrote both builds' views (25 files a side: GDS, LEF, Liberty
-  at three corners, netlists, SPEF at three corners, SDC by mode, the port
-  budgets and both pin orders) from tile-10, part-12, eco-4 and eco-5, and
-  its compare of the released and ECO builds' pin orders and outlines passes
-  (455 s).
+  order, bank pads, and the IR sum, 2.81% (VDD) and 2.75% (VSS) against 3%.
+  The ECO build's IR sum and bank pads pass as well.
+- `make handoff` on the release run's build (367 s) wrote both builds' views,
+  25 files a side (GDS, LEF, Liberty at three corners, netlists, SPEF at three
+  corners, SDC by mode, the port budgets and both pin orders), and its compare
+  of the released and ECO builds' pin orders and outlines passes.
 
 RTL freeze: the RTL is frozen at commit `5ef3b54`. Later changes to the design
 go through the ECO flow. The outlines (partition 86.4 x 194.4 um, tile
@@ -92,43 +76,48 @@ signed-off partition, `make eco-tile`, `make handoff` with its pin-order and
 outline compare (seen failing on 7 bad cases, in CI), and the integration
 notes.
 
+Closed by the release run: `make signoff` end to end at one commit with every
+level judged, in 5 h 44 min (under the six hours that the closure plan allows),
+and release 1.0.
+
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - Tile DRC, M4.W.3 (`tool:` rows for `xcor_tile` and `xcor_tile_eco`):
   1,924 markers on the partition grid's V4 pads over the banks' M4 supply
-  pins, tried again with the banks' kit LEF and again on signoff 1.6d;
-  `make own-bank-pads` stands in.
-- `make signoff` end to end at one commit with every level judged: the run
-  at `73e3d09` lost the ECO tile's sign-off to memory. With the ECO tile's
-  sign-off after the tile's, its step times give about 5 h 35 min; not
-  measured.
-- Release 1.0, which waits for that run.
-- Six surviving mutants, listed with their reasons in the plan's verification
-  section.
+  pins, tried with the banks' kit LEF, again on signoff 1.6d, and again in the
+  release run (tile-12 and eco-9); `make own-bank-pads` stands in. Until
+  the command reads these pads as drawn, the tile is SIGNOFF OPEN and not
+  SIGNOFF PASS.
+- Six surviving mutants (partition 0, 13, 16, 18, 90; tile 3), listed with
+  their reasons in the plan's verification section: two long counters that no
+  register write can start near their wrap, and four partition behaviours that
+  only inputs the tile never gives the partition would show. No better test
+  has killed them; the bars pass with them.
 
 ## Targets and results
 
 The targets are the specification's (`signoff/*.limits.toml` and the plan).
-The table gives the measured figure and the run it comes from. Figures that
-rest on the SRAMs' typical-only views are estimates.
+The table gives the measured figure and the run it comes from, all runs of the
+release run at commit `8134e73`. Figures that rest on the SRAMs' typical-only
+views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +4.3 ps hold (FF); tile +65.7 ps setup, +7.4 ps hold (FF); flat +41.1 ps setup, +6.9 ps hold (FF) | part-12, tile-10, flat-12 |
-| Fabric clock | 2.0 ns | met; the tile's worst setup slack on hclk paths is +459.5 ps at SS | tile-10 |
-| Samples per cycle without stall | 16 | 16.00 | bench `workload` |
-| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% (29 of 30), ECO level 86.7% / 95.0% | part-9, tile-10, eco-1 |
-| Coverage of lines and branches | 90% | partition 99.3% / 97.3%, tile 99.6% / 98.3%, ECO level 99.4% / 97.3% | part-9, tile-10, eco-1 |
-| SLVT share of cells | at most 25% | 16.6% partition, 18.9% tile, routed | part-12, tile-10 |
-| Partition utilization, routed | 54% | 53.2% | part-11 |
-| Channels between partitions | at most 12 um | 10.08 um | tile-6 |
-| Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-6 |
-| Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-6 |
-| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-12, tile-10 |
-| Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-6 |
-| Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-6 |
-| Partition budgets in flat timing | met | 64 of 64 met (largest inside share 294.5 of 364 ps); hold budgets 32 of 32 | flat-12 |
-| Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,922 placed), and 13,407 top, 1.1 times | part-9, tile-7 |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +7.2 ps hold (FF); tile +99.6 ps setup, +10.7 ps hold (FF); flat +42.4 ps setup, +7.1 ps hold (FF) | part-14, tile-12, flat-16 |
+| Fabric clock | 2.0 ns | met; the tile's worst setup slack on hclk endpoints is +490.5 ps at SS (`ahb_hrdata[4]`) | tile-12 |
+| Samples per cycle without stall | 16 | 16.00 | bench `workload`, part-14 |
+| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% / 100%, ECO level 86.7% / 95.0% | part-14, tile-12, eco-8 |
+| Coverage of lines and branches | 90% | partition 99.35% / 97.31%, tile 99.59% / 98.32%, ECO level 99.35% / 97.31% | part-14, tile-12, eco-8 |
+| SLVT share of cells | at most 25% | 16.6% partition, 19.0% tile, routed | part-14, tile-12 |
+| Partition utilization, routed | 54% | 53.25% | part-14 |
+| Channels between partitions | at most 12 um | 10.08 um | tile-12 |
+| Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-12 |
+| Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-12 |
+| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-14, tile-12 |
+| Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-12 |
+| Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-12 |
+| Partition budgets in flat timing | met | 64 of 64 met (largest inside share 297.6 of 364 ps); hold budgets 36 of 36 | flat-16 |
+| Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,924 placed), and 13,407 top, 1.1 times | part-14, tile-12 |
 
 The cell limit is the `signoff` command's ceiling of 1.5 times the size basis
 in the limits, which for the partition is the 54,000 cells of the `cells` key
