@@ -28,8 +28,8 @@ module xcor_ahb_slave
   // Core state and events, synchronized to hclk
   input  logic                          core_reset,
   input  logic                          image_ready_event,
-  input  logic                          config_applied_event,
   input  logic                          config_acknowledge,
+  input  logic                          config_waiting,
 
   // Handshakes towards the core
   output logic                          fabric_active,
@@ -345,12 +345,16 @@ module xcor_ahb_slave
   // ------------------------------------------------------------------------
 
   // The held word changes only when a copy is sent and stays stable until
-  // the core acknowledges it by returning the toggle.
+  // the core acknowledges it by returning the toggle. The core raises
+  // config_waiting at the edge that acknowledges a copy and lowers it once
+  // the newest copy is applied. Its synchronizer can run one cycle behind
+  // the acknowledge's, so CFG_PENDING also holds for the cycle after the
+  // acknowledge arrives.
   logic in_flight;
+  logic in_flight_last;
   logic send_request;
   logic send_start;
   logic cfg_pending;
-  logic applied_event;
   logic ready_event;
   logic held_clock;
 
@@ -360,18 +364,22 @@ module xcor_ahb_slave
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       config_request <= 1'b0;
+      in_flight_last <= 1'b0;
       send_request   <= 1'b1;
       cfg_pending    <= 1'b1;
     end else if (core_reset) begin
       config_request <= 1'b0;
+      in_flight_last <= 1'b0;
       send_request   <= 1'b1;
       cfg_pending    <= 1'b1;
     end else begin
       if (send_start) begin
         config_request <= !config_request;
       end
-      send_request <= config_write || (send_request && !send_start);
-      cfg_pending  <= config_write || (cfg_pending && !(applied_event && !send_request && !in_flight));
+      in_flight_last <= in_flight;
+      send_request   <= config_write || (send_request && !send_start);
+      cfg_pending    <= config_write
+                        || (cfg_pending && (send_request || in_flight || in_flight_last || config_waiting));
     end
   end
 
@@ -395,24 +403,20 @@ module xcor_ahb_slave
   // Core events pass one register before use. A toggle that the core resets
   // can then arrive at most one cycle before core_reset and is still masked.
   logic ready_event_q;
-  logic applied_event_q;
 
-  assign ready_event   = ready_event_q && fabric_active && !core_reset;
-  assign applied_event = applied_event_q && fabric_active && !core_reset;
+  assign ready_event = ready_event_q && fabric_active && !core_reset;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      ready_event_q   <= 1'b0;
-      applied_event_q <= 1'b0;
-      image_ready     <= 1'b0;
-      image_number    <= '0;
-      image_release   <= 1'b0;
-      irq             <= 1'b0;
+      ready_event_q <= 1'b0;
+      image_ready   <= 1'b0;
+      image_number  <= '0;
+      image_release <= 1'b0;
+      irq           <= 1'b0;
     end else begin
-      ready_event_q   <= image_ready_event;
-      applied_event_q <= config_applied_event;
-      image_release   <= write_release;
-      irq             <= image_ready && irq_enable;
+      ready_event_q <= image_ready_event;
+      image_release <= write_release;
+      irq           <= image_ready && irq_enable;
 
       if (core_reset) begin
         image_ready <= 1'b0;

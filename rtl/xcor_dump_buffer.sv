@@ -225,7 +225,10 @@ module xcor_dump_buffer
   // Checks
   // ------------------------------------------------------------------------
 
-  // One stream at a time, never during the header, never past the image.
+  // One stream at a time, never during the header, never past the image,
+  // and every discard is counted in the header that follows it. A discard
+  // still pending when a header clears the count can only be the image
+  // that hresetn abandoned since that header's integration was accepted.
   // The checks hold once a reset has lasted four cycles. From a random
   // start, as in gate-level simulation, the reset synchronizer and the
   // registers behind it hold any value for the first cycles, which can
@@ -233,13 +236,20 @@ module xcor_dump_buffer
   // with them these registers.
   logic [1:0] reset_cycles;
   logic       checks_armed;
+  logic [1:0] abandoned_since_accept;
   initial begin
-    reset_cycles = 2'd0;
-    checks_armed = 1'b0;
+    reset_cycles           = 2'd0;
+    checks_armed           = 1'b0;
+    abandoned_since_accept = 2'd0;
   end
   always @(posedge clk) begin
     reset_cycles <= rst_n ? 2'd0 : reset_cycles + {1'b0, reset_cycles != 2'd3};
     if (!rst_n && (reset_cycles == 2'd3)) checks_armed <= 1'b1;
+    if (!rst_n || accept) begin
+      abandoned_since_accept <= 2'd0;
+    end else if (abandon && (abandoned_since_accept != 2'd3)) begin
+      abandoned_since_accept <= abandoned_since_accept + 2'd1;
+    end
   end
 
   always @(posedge clk) begin
@@ -247,7 +257,7 @@ module xcor_dump_buffer
       assert ((dump_valid & (dump_valid - 4'd1)) == '0);
       assert (!(stream_write && header_active));
       assert (!(write_valid && (image_address >= 9'(IMAGE_WORDS))));
-      assert (!(clear_discards && (discard_pending != 2'd0)));
+      assert (!(clear_discards && (discard_pending > abandoned_since_accept)));
     end
   end
 

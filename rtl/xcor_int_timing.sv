@@ -18,7 +18,7 @@ module xcor_int_timing
   input  logic [31:0]                   held_sk_window,
   input  logic [SUBBANDS-1:0][31:0]     held_threshold,
   output logic                          config_received,
-  output logic                          config_applied,
+  output logic                          config_waiting,
 
   // Partition controls
   output logic [SUBBANDS-1:0]           ctl_frame_start,
@@ -62,7 +62,7 @@ module xcor_int_timing
   localparam logic [9:0]       BOUNDARY_CYCLE = 10'(FRAME_CYCLES - 3);
   localparam logic [9:0]       REQUEST_CYCLE  = 10'(DUMP_CYCLE - 1);
   localparam logic [6:0]       LAST_WORD      = 7'(BLOCK_WORDS - 1);
-  localparam logic [3:0]       AGE_LIMIT      = 4'd15;
+  localparam logic [9:0]       TAKE_CYCLE     = 10'(FRAME_CYCLES + FIRST_WORD - FRAME_ORIGIN - 1);
 
   localparam logic [31:0]      THRESHOLD_WORD = {4{THRESHOLD_DEFAULT}};
   localparam logic [31:0]      WINDOW_DEFAULT = {SK_HIGH_DEFAULT, SK_LOW_DEFAULT};
@@ -182,44 +182,14 @@ module xcor_int_timing
   // Configuration receive
   // ------------------------------------------------------------------------
 
-  // A copy is applied only 16 cycles or more after it was acknowledged, so
-  // the acknowledge always reaches the fabric side before the applied event.
   logic                      receive;
   logic                      receive_clock;
   logic                      received_new;
-  logic [3:0]                received_age;
-  logic                      apply;
-  logic                      apply_clock;
   logic [17:0]               received_max_frames;
   logic [31:0]               received_sk_window;
   logic [SUBBANDS-1:0][31:0] received_threshold;
 
   assign receive = config_request ^ config_received;
-  assign apply   = boundary_next && new_integration && received_new && (received_age == AGE_LIMIT);
-
-  always_ff @(posedge clk) begin
-    if (!handshake_rst_n) begin
-      config_received <= 1'b0;
-      config_applied  <= 1'b0;
-      received_new    <= 1'b0;
-      received_age    <= '0;
-    end else begin
-      config_received <= config_request;
-      config_applied  <= apply && !receive;
-
-      if (receive) begin
-        received_new <= 1'b1;
-        received_age <= '0;
-      end else begin
-        if (apply) begin
-          received_new <= 1'b0;
-        end
-        if (received_age != AGE_LIMIT) begin
-          received_age <= received_age + 4'd1;
-        end
-      end
-    end
-  end
 
   xcor_clock_gate u_receive_gate (
     .clk       (clk),
@@ -233,6 +203,54 @@ module xcor_int_timing
     received_max_frames <= held_max_frames;
     received_sk_window  <= held_sk_window;
     received_threshold  <= held_threshold;
+  end
+
+  // ------------------------------------------------------------------------
+  // Copy taken for the next boundary
+  // ------------------------------------------------------------------------
+
+  // The newest received copy is taken at the edge of an integration's
+  // first word and applied nine edges later, at the boundary. A copy that
+  // arrives after the take waits for the next boundary and leaves the taken
+  // one alone, and every applied copy was acknowledged ten edges or more
+  // before it is applied.
+  logic                      take;
+  logic                      take_clock;
+  logic                      taken_new;
+  logic                      apply;
+  logic                      apply_clock;
+  logic [17:0]               taken_max_frames;
+  logic [31:0]               taken_sk_window;
+  logic [SUBBANDS-1:0][31:0] taken_threshold;
+
+  assign take  = (frame_cycle == TAKE_CYCLE) && received_new;
+  assign apply = boundary_next && new_integration && taken_new;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      config_received <= 1'b0;
+      config_waiting  <= 1'b0;
+      received_new    <= 1'b0;
+      taken_new       <= 1'b0;
+    end else begin
+      config_received <= config_request;
+      config_waiting  <= receive || received_new || (taken_new && !apply);
+      received_new    <= receive || (received_new && !take);
+      taken_new       <= take || (taken_new && !apply);
+    end
+  end
+
+  xcor_clock_gate u_take_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (take_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
+    taken_max_frames <= received_max_frames;
+    taken_sk_window  <= received_sk_window;
+    taken_threshold  <= received_threshold;
   end
 
   // ------------------------------------------------------------------------
@@ -254,9 +272,9 @@ module xcor_int_timing
       sk_window     <= WINDOW_DEFAULT;
       cfg_threshold <= {SUBBANDS{THRESHOLD_WORD}};
     end else begin
-      max_frames    <= received_max_frames;
-      sk_window     <= received_sk_window;
-      cfg_threshold <= received_threshold;
+      max_frames    <= taken_max_frames;
+      sk_window     <= taken_sk_window;
+      cfg_threshold <= taken_threshold;
     end
   end
 

@@ -215,8 +215,8 @@ module xcor_tile
   logic                       config_request_sync;
   logic                       config_received;
   logic                       config_acknowledge;
-  logic                       config_applied;
-  logic                       config_applied_event;
+  logic                       config_waiting;
+  logic                       config_waiting_seen;
   logic [17:0]                held_max_frames;
   logic [31:0]                held_sk_window;
   logic [SUBBANDS-1:0][31:0]  held_threshold;
@@ -232,7 +232,7 @@ module xcor_tile
     .held_sk_window     (held_sk_window),
     .held_threshold     (held_threshold),
     .config_received    (config_received),
-    .config_applied     (config_applied),
+    .config_waiting     (config_waiting),
     .ctl_frame_start    (ctl_frame_start),
     .ctl_dump           (ctl_dump),
     .cfg_threshold      (cfg_threshold),
@@ -367,8 +367,8 @@ module xcor_tile
     .irq                  (irq),
     .core_reset           (core_reset_seen),
     .image_ready_event    (image_ready_event),
-    .config_applied_event (config_applied_event),
     .config_acknowledge   (config_acknowledge),
+    .config_waiting       (config_waiting_seen),
     .fabric_active        (fabric_active),
     .config_request       (config_request),
     .held_max_frames      (held_max_frames),
@@ -412,13 +412,11 @@ module xcor_tile
     .sync_out (config_acknowledge)
   );
 
-  xcor_pulse_sync u_pulse_config_applied (
-    .src_clk   (clk),
-    .src_rst_n (handshake_rst_n),
-    .src_pulse (config_applied),
-    .dst_clk   (hclk),
-    .dst_rst_n (fabric_handshake_rst_n),
-    .dst_pulse (config_applied_event)
+  xcor_sync u_sync_config_waiting (
+    .clk      (hclk),
+    .rst_n    (fabric_handshake_rst_n),
+    .async_in (config_waiting),
+    .sync_out (config_waiting_seen)
   );
 
   xcor_pulse_sync u_pulse_image_ready (

@@ -134,9 +134,9 @@ reason = "test_mode bypasses the reset synchronizer, and rst_n is held static du
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_reset_hold", "u_int_timing.config_received"]
+from   = ["core_reset_hold", "u_int_timing.config_received", "u_int_timing.config_waiting"]
 gated_by = ["u_sync_core_reset.sync_out"]
-reason = "core reset state and configuration acknowledge, two-flop synchronizers on hclk; the acknowledge synchronizer is cleared on hclk while the core reset is seen there"
+reason = "core reset state, configuration acknowledge and copy waiting in the core, two-flop synchronizers on hclk; the last two are cleared on hclk while the core reset is seen there"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -146,7 +146,7 @@ reason = "fabric state and configuration request toggle, two-flop synchronizers 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_pulse_config_applied.src_toggle", "u_pulse_image_ready.src_toggle", "u_pulse_image_release.src_toggle"]
+from   = ["u_pulse_image_ready.src_toggle", "u_pulse_image_release.src_toggle"]
 gated_by = ["u_sync_core_reset.sync_out", "handshake_rst_n"]
 reason = "toggle pulse synchronizers between clk and hclk; each destination is cleared by its own domain's handshake reset (handshake_rst_n on clk, the synchronized core reset on hclk)"
 
