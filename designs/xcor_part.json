@@ -56,7 +56,8 @@
       "+test=config",
       "+test=carries",
       "+test=power_up +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=sk_edge"
+      "+test=sk_edge",
+      "+test=boundary_races"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -67,7 +67,8 @@
       "+test=eco_core_reset",
       "+test=eco_short_integrations",
       "+test=eco_ahb",
-      "+test=eco_carries"
+      "+test=eco_carries",
+      "+test=eco_boundary_races"
     ],
     "timescale": "1ns/1ps"
   },
