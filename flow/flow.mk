@@ -238,12 +238,22 @@ eco-tile-signoff: eco-part-signoff tile-signoff
 	echo "flat-eco $$?" > $(STAMPS)/flat_eco.status
 	python3 scripts/ir_sum.py --part $(SIGNOFF_OUT)/xcor_part_eco/report.json \
 	    --tile $(SIGNOFF_OUT)/xcor_tile_eco/report.json; echo "ir-sum-eco $$?" > $(STAMPS)/ir_eco.status
-	$(MAKE) -j1 own-bank-pads OWN_OUT=build/checks/eco OWN_TILE_DB=$(ECO_TILE_RESULTS)/6_final.odb \
-	    OWN_PART_DB=$(ECO_PART_RESULTS)/6_final.odb OWN_MARKERS=$(SIGNOFF_OUT)/xcor_tile_eco/drc/violations.txt; \
-	echo "bank-pads-eco $$?" > $(STAMPS)/bank_pads_eco.status
+	$(MAKE) -j1 eco-own-checks; echo "own-eco $$?" > $(STAMPS)/own_eco.status
 	$(call STEP,eco-scripts end)
 
 eco-signoff: tile-signoff eco-tile-signoff
+
+# Every own check of the release build runs on the ECO build too: the
+# ECO partition inside the released tile, with the partition's ECO
+# netlist where a check reads the synthesized one.
+ECO_OWN_OUT = build/checks/eco
+
+.PHONY: eco-own-checks
+
+eco-own-checks:
+	$(MAKE) -j1 own-checks OWN_OUT=$(ECO_OWN_OUT) OWN_PINS_OUT=$(ECO_OWN_OUT)/pins \
+	    OWN_PART_RESULTS=$(ECO_PART_RESULTS) OWN_TILE_RESULTS=$(ECO_TILE_RESULTS) \
+	    OWN_PART_NETLIST=$(ECO_SYNTH_NETLIST) OWN_MARKERS=$(SIGNOFF_OUT)/xcor_tile_eco/drc/violations.txt
 
 # Both sign-off runs and the project's own checks on levels already
 # built.

@@ -15,7 +15,8 @@ SIGNOFF_SCRIPTS += own-checks
 
 # The defaults are release 1.0's builds. A grade passes its own
 # results folders, flow configurations, sign-off folder and core
-# clock period (flow/grade_1200.mk).
+# clock period (flow/grade_1200.mk), and the late ECO's build its own
+# results folders and the partition's ECO netlist (eco-own-checks).
 OWN_OUT          ?= build/checks/final
 OWN_PART_RESULTS ?= build/xcor_part/results/asap7/xcor_part/base
 OWN_TILE_RESULTS ?= build/xcor_tile/results/asap7/xcor_tile/base
@@ -26,6 +27,7 @@ OWN_PINS_OUT     ?= build/handoff
 OWN_PART_DB      ?= $(OWN_PART_RESULTS)/6_final.odb
 OWN_TILE_DB      ?= $(OWN_TILE_RESULTS)/6_final.odb
 OWN_PART_V       ?= $(OWN_PART_RESULTS)/6_final.v
+OWN_PART_NETLIST ?= $(OWN_PART_RESULTS)/1_2_yosys.v
 OWN_TILE_V       ?= $(OWN_TILE_RESULTS)/6_final.v
 OWN_MARKERS      ?= build/signoff/xcor_tile/drc/violations.txt
 OWN_PY            = openroad -threads 4 -python -no_splash -exit
@@ -45,7 +47,7 @@ own-checks:
 own-floorplan-part:
 	@mkdir -p $(OWN_OUT)
 	$(OWN_PY) scripts/check_floorplan.py --level part --db $(OWN_PART_DB) \
-	    --config $(OWN_PART_CONFIG) --netlist $(OWN_PART_RESULTS)/1_2_yosys.v > $(OWN_OUT)/floorplan-part.log 2>&1; \
+	    --config $(OWN_PART_CONFIG) --netlist $(OWN_PART_NETLIST) > $(OWN_OUT)/floorplan-part.log 2>&1; \
 	status=$$?; cat $(OWN_OUT)/floorplan-part.log; exit $$status
 
 own-floorplan-tile:
@@ -69,7 +71,7 @@ own-scan-shift:
 own-xcheck:
 	@mkdir -p $(OWN_OUT)
 	python3 scripts/xcheck.py --level both --clk-ns $(OWN_CLK_NS) --work $(OWN_OUT)/xcheck \
-	    --part-netlist $(OWN_PART_RESULTS)/1_2_yosys.v --tile-netlist $(OWN_TILE_RESULTS)/1_2_yosys.v > $(OWN_OUT)/xcheck.log 2>&1; \
+	    --part-netlist $(OWN_PART_NETLIST) --tile-netlist $(OWN_TILE_RESULTS)/1_2_yosys.v > $(OWN_OUT)/xcheck.log 2>&1; \
 	status=$$?; cat $(OWN_OUT)/xcheck.log; exit $$status
 
 own-slvt:

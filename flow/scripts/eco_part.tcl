@@ -437,12 +437,17 @@ foreach name $changed {
         }
     } else {
         # No spare flop left: a new one goes on the clock net of a
-        # changed register that was there before.
+        # changed register that was there before, as the scan twin of
+        # the synthesized flop.
         set references [dict values $register_inst]
         if {![llength $references]} {
             error "eco: no spare flop for $name and no clock net to put a new one on"
         }
-        set master [$db findMaster [dict get $cell_master $name]]
+        set master_name [dict get $cell_master $name]
+        if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+            set master_name SDFHx${drive}_ASAP7_75t_$vt
+        }
+        set master [$db findMaster $master_name]
         set inst [odb::dbInst_create $block $master [escaped $name]]
         set reference [lindex $references 0]
         set clock_pin [lindex [dict get [master_kind [[$reference getMaster] getName]] clocks] 0]
@@ -587,6 +592,58 @@ foreach name $changed {
         }
         attach $inst $pin [dict get $net_map $net]
     }
+}
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+# A spare flop stands with SE and SI on the tie net, so a spare that
+# becomes a register would be off every chain and never leave
+# capture. Each new register joins a chain just ahead of the nearest
+# chained flop of the start database: it takes that flop's scan input
+# and scan enable, and its QN becomes that flop's scan input. The
+# chain grows by one flop and one inversion.
+proc chained {inst} {
+    foreach pin {SI SE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [tie_net [$iterm getNet]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set chain_flops {}
+foreach inst [$block getInsts] {
+    if {[dict get [master_kind [[$inst getMaster] getName]] kind] eq "register" && [chained $inst]} {
+        lappend chain_flops $inst
+    }
+}
+set scan_joined {}
+foreach name $changed {
+    if {![dict exists $new_registers $name]} continue
+    set inst [dict get $register_inst $name]
+    if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL" || [$inst findITerm QN] eq "NULL"} {
+        error "eco: new register $name ([[$inst getMaster] getName]) has no scan pins"
+    }
+    if {![llength $chain_flops]} {
+        error "eco: no chained flop for $name to join"
+    }
+    set candidates $chain_flops
+    set next [nearest candidates [centre $inst]]
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [new_net]
+        attach $inst QN $output
+    }
+    attach $inst SI [[$next findITerm SI] getNet]
+    attach $inst SE [[$next findITerm SE] getNet]
+    attach $next SI $output
+    lappend scan_joined "$name ahead of [$next getName]"
+}
+foreach line $scan_joined {
+    puts "eco: scan: $line"
 }
 
 # ==================================================================
