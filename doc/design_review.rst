@@ -13,7 +13,11 @@ second reading of the plan and the requirements, in which nothing was run.
 Rows S-1 to S-3 come from a reading of the plan's 1.2 GHz grade against its
 budgets, in which nothing was run; its arithmetic (the 333/500 ps split, 356
 ps inside for the ADC lane, about -31, +23 and -34 ps before work) was found
-right.
+right. Rows T-1 and T-2 come from a review of the configuration handshake's take
+register set and ``config_waiting`` level (P-8.3, P-11), in which the documents
+and RTL were read and a model of the handshake and resets was simulated in 104
+randomized runs at 909 and 833 ps. That model found no fault in the RTL, and
+both rows are faults of the interface's words.
 
 =====  ========  ==========================================  ===========================================  ==========================
 Row    Severity  Failing case                                Fix                                          Covered by
@@ -71,8 +75,9 @@ R-3    serious   After a core reset a new image replaces     Images are numbered
                  image unread.
 R-4    serious   After ``hresetn`` alone the registers read  The fabric side sends its reset              bench ``hresetn``,
                  defaults while the core keeps the old       configuration after ``hresetn``, applied     ``config``
-                 configuration.                              at the next integration boundary, with
-                                                             ``CFG_PENDING`` showing it (I-5).
+                 configuration.                              as for a write that ends when ``hresetn``
+                                                             rises, with ``CFG_PENDING`` showing it
+                                                             (I-5).
 S-1    serious   On the fixed 86.4 x 194.4 um outline the    Utilization at most 54% on the same          utilization in the
                  partition uses 53.25%, so 54% leaves about  outline, with threshold swaps and            floorplan check of the
                  126 um^2; closing -31 ps by upsizing and    restructured logic before upsizing (plan,    grade's routed partition,
@@ -87,4 +92,14 @@ S-2    serious   Both grades in one release run need about   make signoff stays 
 S-3    serious   The released runs that raise flags expect   The grade's bench is the ECO build's ten     the grade's bench item in
                  the release's rule and fail on RTL with     runs.                                        its sign-off
                  the flag window.
+T-1    serious   A configuration write, a ``RELEASE`` or     ``hclk`` may stop only once it has run 10    no bench run stops
+                 ``hresetn`` followed by a stopped ``hclk``  cycles after such a write and after          ``hclk``; the limit is a
+                 is never passed to the core, although the   ``hresetn`` rose (I-5).                      condition of use
+                 interface let ``hclk`` stop at any time
+                 outside a core reset.
+T-2    minor     A zero-wait ``SK_WINDOW`` write whose       The interface names the phase in which       no bench run; listed as
+                 address phase is sampled at the edge where  ``CORE_RESET`` is judged: the address        a weakness in the plan's
+                 ``CORE_RESET`` rises gets OKAY and changes  phase, or the wait state for ``MAX_FRAMES``  verification section
+                 the register, against I-6's row for a       and ``RELEASE`` (I-3.1, I-6).
+                 write during a core reset.
 =====  ========  ==========================================  ===========================================  ==========================

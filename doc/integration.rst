@@ -119,8 +119,11 @@ tables of section 6.
 Name         Kind                                  Figure
 ===========  ====================================  =======================================
 ``clk``      core clock, north edge, centre        909 ps in ``func``, 10 ns in ``shift``
-``hclk``     fabric clock, north edge, west end    2.0 ns in ``func``, 10 ns in ``shift``
-``rst_n``    core reset, asynchronous assertion    synchronized inside, 909 ps bound
+``hclk``     fabric clock, north edge, west end    2.0 ns in ``func``, 10 ns in ``shift``,
+                                                   may stop except across a core reset
+                                                   (the Interface's section I-5)
+``rst_n``    core reset, asynchronous assertion    synchronized inside, 909 ps bound, held
+                                                   low for at least one ``clk`` period
 ``hresetn``  fabric reset, synchronous             AHB-Lite input budget on ``hclk``
 ===========  ====================================  =======================================
 

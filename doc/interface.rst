@@ -100,18 +100,19 @@ new value. Writes to ``MAX_FRAMES`` and ``RELEASE`` insert one wait state,
 because whether they get ERROR depends on the write data, which arrives only in
 the data phase. Reads of the image window insert two wait states. An ERROR response
 takes two cycles, with ``ahb_hresp`` high in both and ``ahb_hreadyout`` low in
-the first (after the wait state, for the two registers above), and leaves every
-register and the image unchanged.
+the first, and leaves every register and the image unchanged. An ERROR follows no
+wait state, except the one wait state of a 32-bit word write to ``MAX_FRAMES`` or
+``RELEASE``.
 
 A transfer gets ERROR in any of these cases:
 
 * an address outside the register map and the image window,
 * a size other than 32 bits, or an address that is not word-aligned,
 * a write to a read-only register or to the image window, or a read of ``RELEASE``,
-* a write to a configuration register (``MAX_FRAMES``, ``SK_WINDOW``,
-  ``THRESHOLD0`` to ``THRESHOLD3``) or to ``RELEASE`` while ``STATUS.CORE_RESET``
-  is set,
-* a ``MAX_FRAMES`` value of 0 or above 131,072,
+* a write to ``SK_WINDOW`` or ``THRESHOLD0`` to ``THRESHOLD3`` while
+  ``STATUS.CORE_RESET`` is set in its address phase, or to ``MAX_FRAMES`` or
+  ``RELEASE`` while it is set in the wait state,
+* a ``MAX_FRAMES`` write whose 32-bit data is 0 or above 131,072,
 * a ``RELEASE`` while ``STATUS.IMAGE_READY`` is clear, or with a number other than
   ``STATUS.IMAGE_NUMBER``,
 * a read of the image window while ``STATUS.IMAGE_READY`` is clear.
@@ -139,17 +140,23 @@ Offset         Name            Access  Reset          Fields
                                                       at 0x1004 + 8w
 =============  ==============  ======  =============  ========================================================
 
+Bits outside the listed fields read 0 and are ignored on write, except by the
+``MAX_FRAMES`` check of I-3.1.
+
 The ``STATUS`` fields behave as follows.
 
 * ``CORE_RESET`` is set while the core is in reset, as seen through a
-  synchronizer in the ``hclk`` domain.
+  synchronizer in the ``hclk`` domain. It clears within 20 ``clk`` cycles and 3
+  ``hclk`` cycles after ``rst_n`` rises.
 * ``IMAGE_READY`` is set when an image is handed to the host and cleared by a
-  valid ``RELEASE``, by a core reset and by ``hresetn``.
+  valid ``RELEASE``, by a core reset and by ``hresetn``. It is set within 1,024
+  ``clk`` cycles and 5 ``hclk`` cycles after the integration's last frame ends.
 * ``IMAGE_NUMBER`` counts the images handed to the host since ``hresetn``,
   modulo 256. The first image is number 1.
 * ``CFG_PENDING`` is set by every accepted configuration write, after ``hresetn``
   and after a core reset. It clears when the core has applied the newest copy at an
-  integration boundary and that fact has reached the ``hclk`` domain.
+  integration boundary, within 10 ``clk`` cycles and 4 ``hclk`` cycles after the
+  first word of the integration that runs with that copy.
 
 ``irq`` is ``IMAGE_READY`` and ``IRQ_ENABLE`` together, from a register.
 
@@ -190,10 +197,11 @@ G + 88 + r          committed frames of product ``2r`` in bits 31:0, of ``2r + 1
 ==================  ==================================================================
 
 Integration numbers count from 0 after a core reset, discarded integrations
-included. The configuration words hold the values that the integration ran with.
-A lag sum is the sum over the committed frames of the integration of every
-product of P-6.2 at product times in those frames' lag frames. ``S1`` and ``S2``
-are the sums over the unflagged frames of the frame sums of P-7.
+included. A core reset clears the discard count. The configuration words hold the
+values that the integration ran with. A lag sum is the sum over the committed
+frames of the integration of every product of P-6.2 at product times in those
+frames' lag frames. ``S1`` and ``S2`` are the sums over the unflagged frames of the
+frame sums of P-7.
 
 I-5 Resets
 ==========
@@ -208,18 +216,30 @@ The fabric side sees ``CORE_RESET`` within three ``hclk`` cycles, clears
 ``IMAGE_READY`` and ``irq``, and answers configuration and ``RELEASE`` writes with
 ERROR until ``CORE_RESET`` clears. The registers keep their values. When the core
 leaves reset the fabric side sends the whole configuration again, and integration
-0 runs with it when ``hclk`` runs (the copy arrives well before edge 128). An
-image that the host was reading is lost, and reads of the image window get ERROR.
+0 runs with it (the copy arrives well before edge 128). An image that the host
+was reading is lost, and reads of the image window get ERROR. ``hclk`` must run
+from the fall of ``rst_n`` until one ``hclk`` cycle after ``CORE_RESET`` has
+cleared, unless ``hresetn`` is held low over that time and released with ``hclk``
+running. At other times ``hclk`` may stop, once it has run 10 cycles after the
+data phase of the last configuration or ``RELEASE`` write and after ``hresetn``
+rose.
 
 **hresetn alone.** Every ``hclk`` register returns to its reset value,
 ``IMAGE_READY`` and ``irq`` clear, and the image returns to the core side, invalid.
 An image that the core was writing is abandoned and its integration is counted as
-discarded. The core keeps running with the configuration it holds until the next
-integration boundary. After ``hresetn`` rises the fabric side sends its reset
-configuration, which the core applies at the next integration boundary, and
-``CFG_PENDING`` stays set until then. Because the ``hclk`` flops take
-``hresetn`` directly as a synchronous reset, a transfer in the first cycle after
-``hresetn`` rises is accepted.
+discarded. The next image's word 373 counts the abandoned integration and those
+discarded after it. An image finished but not yet handed over when ``hresetn``
+comes is lost and not counted. An integration that ends while ``hresetn`` is low
+is discarded and counted, and one that ends within 10 ``hclk`` cycles after it
+rises may be.
+
+The core keeps running with the configuration that it has applied, and a copy not
+yet applied when ``hresetn`` comes may be applied or dropped. After ``hresetn``
+rises the fabric side sends its reset configuration, which the core applies as
+I-3.3 states for a write whose data phase ends when ``hresetn`` rises, and
+``CFG_PENDING`` stays set until then. Because the ``hclk`` flops take ``hresetn``
+directly as a synchronous reset, a transfer in the first cycle after ``hresetn``
+rises is accepted.
 
 I-6 Requests That Meet
 ======================
@@ -240,7 +260,10 @@ or owned by the host
 close together                             before the last frame ended, discarded if it came
                                            after, either in between
 Two configuration writes in a row          both accepted, the core applies the newest
-Configuration write during a core reset    ERROR, register unchanged
+Configuration write during a core reset    ERROR, register unchanged, judged in the phase
+                                           that I-3.1 names
+Image handover and core reset              ``IMAGE_NUMBER`` may count the image, and
+                                           ``IMAGE_READY`` clears when ``CORE_RESET`` is seen
 Bank accesses                              a fixed schedule, never two on one bank in a cycle
 Dump SRAM write and host read              never together, the ownership handshake separates them
 =========================================  ===================================================

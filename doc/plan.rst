@@ -308,7 +308,8 @@ Integration 0 begins with frame 0 after a core reset. An integration ends with
 frame ``n`` when ``dump_strobe`` is high at any edge ``e`` whose word lies in
 frame ``n`` (``128 + 1024n <= e <= 128 + 1024n + 1023``), or when it holds
 ``MAX_FRAMES`` frames. Strobes within one frame count as one, and strobes before
-edge 128 are ignored. The next integration begins with frame ``n + 1``.
+edge 128 are ignored. The next integration begins with frame ``n + 1``. A frame
+ends at the edge that loads its last word.
 
 ``MAX_FRAMES`` is 1 to 131,072 (default 131,072). It bounds every lag sum to
 131,072 x 9,216 < 2^31, so no 32-bit sum can wrap, and the counters and power
@@ -325,8 +326,24 @@ swap.
 
 Each integration runs with one configuration: the thresholds, the SK window and
 ``MAX_FRAMES``. It is the newest copy that the core had received from the fabric
-side when the integration's first frame began. The copy crosses to the core as
-described in I-5.
+side before the edge of the integration's first word. The copy crosses to the core
+as I-3.3 describes and is held in a receive register set.
+
+At the first word of every frame ``n`` (edge ``128 + 1024n``, the end of frame
+cycle 1013 of frame ``n - 1``) the core takes the newest copy received before that
+edge into a second register set, if one has arrived since the last take. Nine
+edges later, at the end of frame cycle 1022, it applies the taken copy if frame
+``n`` begins an integration, and the partitions load the thresholds with
+``ctl_frame_start`` (6.1). A copy that arrives in those nine edges therefore
+cannot replace the copy about to be applied, and it waits for the next take.
+
+The core holds ``config_waiting`` high from the edge that acknowledges a copy
+until it has applied the newest one. The level reaches the ``hclk`` domain through
+a two-flop synchronizer, and ``CFG_PENDING`` clears once no write waits to be
+sent, no copy is in flight and ``config_waiting`` is low. The acknowledge and
+``config_waiting`` change at the same edge but can leave their synchronizers one
+``hclk`` cycle apart, so a copy counts as in flight for one more cycle after its
+acknowledge arrives.
 
 9 Banks
 =======
@@ -454,11 +471,26 @@ cells behind ``xcor_clock_gate``, test enable on ``scan_en``) gate the shadow
 chains, the SK unit, the dump path and the AHB register file.
 
 Configuration crosses from ``hclk`` to ``clk`` as a held word with a toggle
-handshake. Events cross from ``clk`` to ``hclk`` by toggle synchronizers. The
-dump image crosses through the two-clock SRAMs under the ownership handshake.
-Each domain's reset reaches the other through a synchronizer and returns that
-side's end of every handshake to its reset state. I-5 states what a reset of
-either domain alone does.
+handshake, and the core returns the level ``config_waiting`` (8.3). The image
+ready and release events cross by toggle synchronizers, and the dump image through
+the two-clock SRAMs under the ownership handshake. Each domain's reset reaches the
+other through a synchronizer and returns that side's end of every handshake to
+its reset state. I-5 states what a reset of either domain alone does. The table
+lists every crossing.
+
+==================================  ===========  ===================  =================================
+Instance                            Direction    Signal               Kind
+==================================  ===========  ===================  =================================
+``u_sync_core_reset``               to ``hclk``  ``core_reset_hold``  two-flop synchronizer, level
+``u_sync_fabric_active``            to ``clk``   ``fabric_active``    two-flop synchronizer, level
+``u_sync_config_request``           to ``clk``   ``config_request``   two-flop synchronizer, toggle
+``u_sync_config_acknowledge``       to ``hclk``  ``config_received``  two-flop synchronizer, toggle
+``u_sync_config_waiting``           to ``hclk``  ``config_waiting``   two-flop synchronizer, level
+``u_pulse_image_ready``             to ``hclk``  ``image_ready``      toggle pulse synchronizer
+``u_pulse_image_release``           to ``clk``   ``image_release``    toggle pulse synchronizer
+``u_ahb_slave``                     to ``clk``   ``held_*``           held word, stable while in flight
+``u_dump_ram0`` to ``u_dump_ram2``  to ``hclk``  image                two-clock register files
+==================================  ===========  ===================  =================================
 
 12 Floorplan
 ============
