@@ -766,34 +766,51 @@ written from this specification alone. It drives the tile's ports, reads every
 image through the AHB-Lite slave and compares it with the vectors that
 ``tb/gen_cases.py`` writes from the model. Its runs are listed below.
 
-========  ===================================================================
-Run       Checks
-========  ===================================================================
-workload  random traffic over three integrations, every image, throughput
-impulses  an impulse on each input through all 16 corner-turn paths, lag-zero
-          alignment, a tone at each subband centre
-flags     flags on one and on several inputs, coinciding and disjoint flags
-          with the per-product counts, bursts at a frame edge
-strobes   strobes before edge 128, in consecutive frames and twice in one
-          frame, ``MAX_FRAMES`` without a strobe, discards
-ahb       every transfer shape and ERROR case of I-3
-hresetn   ``hresetn`` alone while an image is written and while it is owned,
-          a transfer in the first cycle after, the reset configuration
-rst_n     ``rst_n`` alone while an image is written and while it is owned,
-          after two configuration writes, first-cycle access, an input
-          flagged for a whole integration after reset
-config    configurations applied at integration boundaries, ``CFG_PENDING``,
-          the comparison edges of the SK window and the thresholds
-carries   carries through the 16-bit chunks of the statistics adders
-power_up  the core running from a random simulator state with ``rst_n``
-          high, then its first reset, ``hresetn`` released after it, an
-          image
-sk_edge   an SK test just past ``SK_HIGH``, decided by a carry that bits 16
-          and 17 of the compare stop
-========  ===================================================================
+==============  ===================================================================
+Run             Checks
+==============  ===================================================================
+workload        random traffic over three integrations, every image, throughput
+impulses        an impulse on each input through all 16 corner-turn paths, lag-zero
+                alignment, a tone at each subband centre
+flags           flags on one and on several inputs, coinciding and disjoint flags
+                with the per-product counts, bursts at a frame edge
+strobes         strobes before edge 128, in consecutive frames and twice in one
+                frame, ``MAX_FRAMES`` without a strobe, discards
+ahb             every transfer shape and ERROR case of I-3
+hresetn         ``hresetn`` alone while an image is written and while it is owned,
+                a transfer in the first cycle after, the reset configuration
+rst_n           ``rst_n`` alone while an image is written and while it is owned,
+                after two configuration writes, first-cycle access, an input
+                flagged for a whole integration after reset
+config          configurations applied at integration boundaries, ``CFG_PENDING``,
+                the comparison edges of the SK window and the thresholds
+carries         carries through the 16-bit chunks of the statistics adders
+power_up        the core running from a random simulator state with ``rst_n``
+                high, then its first reset, ``hresetn`` released after it, an
+                image
+sk_edge         an SK test just past ``SK_HIGH``, decided by a carry that bits 16
+                and 17 of the compare stop
+boundary_races  configuration writes from 11.7 ns before to 0.3 ns after an
+                integration's first word and after core resets (8.3, I-3.3),
+                ``CFG_PENDING`` held while a copy waits for the next boundary and
+                cleared within its bound, ``hresetn`` 2.27 and 2.35 ns before
+                frames where integrations end (I-5)
+==============  ===================================================================
 
 The workload run measures 16.00 samples per cycle: every sample of its frames
-reaches a checked image, and the tile never stalls.
+reaches a checked image, and the tile never stalls. The ECO build's bench runs
+``eco_boundary_races`` as its eleventh run.
+
+``make reset-sweep`` (``tb/reset_sweep.py``, outside CI) runs the bench once
+with one ``rst_n`` pulse at each of the 1,024 ``clk`` cycles of a frame around
+an integration end and once with one ``hresetn`` pulse at each of its 466
+``hclk`` cycles, with ``MAX_FRAMES`` 1 and every image released at once, and
+fails on any assertion or image mismatch. Its pulses disturb the images around
+them, and only the images before a pulse and one after it are compared. The
+hresetn fault of the dump buffer's check showed at one ``hclk`` position of the
+466 and at one of the two positions of ``boundary_races``, so both catch it only
+in a window of about 20 ps. No run answers a zero-wait configuration write whose
+address phase meets the rise of ``CORE_RESET`` (review row T-2).
 
 The sign-off's mutants that survive these runs are listed below with the reason
 that no run of the bench reaches them. No run deposits a value inside the
@@ -828,7 +845,7 @@ tile   3          frame counter bit past 512 frames: about 0.48 ms of
                   simulation, and the counter cannot be written over AHB-Lite
 =====  =========  ==============================================================
 
-The 1.2 GHz grade's bench is the late change's ten runs, and the bench is fixed
+The 1.2 GHz grade's bench is the late change's eleven runs, and the bench is fixed
 from the grade on, so a mutant that survives it gets no new run. Its partition
 draw is the same as release 1.0's and leaves the same five survivors (run
 p12-2). Its tile draw catches 26 of 30 and 20 of 20 control mutants (run
@@ -885,7 +902,7 @@ samples per cycle per input, so each subband is 600 MHz wide. It is a drop-in
 for release 1.0: the same outlines, pins and pin orders, floorplan, 19 SRAMs
 and ``LAGS`` = 16, with the flag window of the late change (section 15) in its
 RTL. Every count in cycles stays, so every constant of ``xcor_pkg`` stays, and
-the grade's bench is the late change's ten runs. The levels are
+the grade's bench is the late change's eleven runs. The levels are
 ``xcor_part_1200`` and ``xcor_tile_1200``, built from ``rtl_1200/`` (the units
 that differ from release 1.0) and the rest of ``rtl/``.
 
