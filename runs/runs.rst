@@ -67,6 +67,9 @@ p12-2   xcor_part_1200, p12-1   sign-off (PASS)  +31.0   0    +9.3     0        
 t12-1   xcor_tile_1200, p12-1   sign-off, part   +19.1   0    +8.8     0         1,924   --
 f12-1   t12-1 and p12-2         flat timing      +17.0   0    +2.1     --        --      --
 p12-3   xcor_part_1200, p12-1   sign-off (PASS)  +31.0   0    +9.3     0         0       8,704
+part-15 xcor_part, repairs      sign-off (PASS)  +44.6   0    +7.2     0         0       --
+eco-10  xcor_part_eco, part-15  sign-off (PASS)  +44.1   0    +7.5     0         0       --
+tile-13 xcor_tile, repairs      repair, partial  +51.7   0    -4.0     0         --      --
 ======= ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -160,3 +163,8 @@ p12-3 (p12-1 routed again with one post-route repair, as the whole run makes
 it, SIGNOFF PASS with p12-2's record). These
 runs were made stage by stage in the grade's build folders; the grade's whole
 run from an empty build folder (``make signoff-1200``) is still to be made.
+
+``repairs.rst`` records runs part-15, eco-10 and tile-13: release 1.0 laid out
+again with the mended configuration handshake, discard check and ECO scan joins.
+The tile's flow figures in its row are the flow's own report before the
+post-route repair (setup) and the repair's start (hold); it is not yet judged.

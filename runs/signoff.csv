@@ -31,13 +31,13 @@ xcor_part_eco,core_area_um2,16661.1
 xcor_part_eco,die_area_um2,16796.2
 xcor_part_eco,excepted_endpoints,0
 xcor_part_eco,exceptions,2
-xcor_part_eco,hold_slack_ns,0.007553
+xcor_part_eco,hold_slack_ns,0.007537
 xcor_part_eco,period_ns,0.909
-xcor_part_eco,power_mw,51.1146
-xcor_part_eco,setup_slack_ns,0.044079
+xcor_part_eco,power_mw,51.1145
+xcor_part_eco,setup_slack_ns,0.044068
 xcor_part_eco,synth_cells,48505
-xcor_part_eco,timed_endpoints,30946
-xcor_part_eco,wire_length_um,202007
+xcor_part_eco,timed_endpoints,30962
+xcor_part_eco,wire_length_um,202012
 xcor_tile,bench_samples_per_cycle,16
 xcor_tile,cell_area_um2,2824.58
 xcor_tile,core_area_um2,107990

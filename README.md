@@ -22,6 +22,28 @@ the keep-out is the empty square at the north-east corner.
 
 ## Status
 
+Five repairs were made after release 1.0 and are being laid out again
+(record `runs/repairs.rst`). In the tile's top units, a configuration copy
+that arrived in the last cycles before an integration boundary made the core
+skip a complete older copy, `CFG_PENDING` could clear while a copy still
+waited, and the dump buffer's discard assertion failed on a legal `hresetn`
+(commit `06e0c3b`). The late ECO's spare flops stayed off the scan chains, and
+most own checks never ran on the ECO build (commit `2e4879e`). The bench run
+`boundary_races` fails on each RTL fault of the previous sources and passes on
+the mended ones, and `make reset-sweep` passes at all 1,490 reset positions.
+The partition's RTL is unchanged. Runs of this machine at those sources:
+
+- `xcor_part` (run part-15): SIGNOFF PASS, figures equal to part-14's below.
+- `xcor_part_eco` (run eco-10): SIGNOFF PASS, setup +44.1 ps, hold +7.5 ps,
+  73 cells added, 8 removed; the floorplan check's chain item passes with the
+  eight new registers on chain 2, and fails on the previous ECO script's
+  database (8 scan flops on no chain).
+- `xcor_tile` with the mended units (run tile-13): routed, not yet judged.
+  Its sign-off and DRC, the ECO build's tile and its sign-off, flat timing,
+  the IR sums and the own checks of both builds (`make eco-own-checks` for
+  the ECO build) have not run yet, so the tile-level figures below are still
+  those of the previous sources, and the repaired tile is not signed off.
+
 Release 1.0 is commit `8134e73`: one `make signoff` from a clean clone of it
 with an empty build folder (record `runs/signoff_run5.rst`, 5 h 44 min, peak
 memory 38.9 of 48 GB) built both levels and the late ECO and judged every
@@ -56,12 +78,15 @@ Every other verdict of that run is a pass, and all figures below come from it.
   corners, SDC by mode, the port budgets and both pin orders), and its compare
   of the released and ECO builds' pin orders and outlines passes.
 
-RTL freeze: the RTL is frozen at commit `5ef3b54`. Later changes to the design
-go through the ECO flow. The outlines (partition 86.4 x 194.4 um, tile
+RTL freeze: the RTL was frozen at commit `5ef3b54`, and the late change went
+through the ECO flow. The repairs of commit `06e0c3b` change the top units'
+RTL after the freeze and are laid out in a new run of both levels, since the
+tile's top logic gains a register set and a synchronizer, and the flag-window
+ECO is applied again on top of the new partition run. The outlines (partition 86.4 x 194.4 um, tile
 389.664 x 278.37 um) are in the locked limits as die-area goals.
 
 Closed: the specification and review table, the full-size RTL (`LAGS` = 16),
-the bit-exact reference model, the self-checking bench (11 runs, every image
+the bit-exact reference model, the self-checking bench (12 runs, every image
 word matched the model, 16.00 samples per cycle), coverage and mutants at both
 levels in CI, both levels routed to GDS, the partition's whole sign-off and
 utilization, the partition hold budgets and their flat-timing check, the
@@ -70,7 +95,7 @@ from the routed timing, flat-timing port references that match the tile's own
 timing, a tile tree balanced against the routed partition (within 14 ps at FF),
 the tile's hold and slew at sign-off, port delays in the flow read as sign-off
 reads them, every partition port and hold budget in flat timing,
-the late ECO's specification, model, RTL patch (`eco/`) and bench (10 runs)
+the late ECO's specification, model, RTL patch (`eco/`) and bench (11 runs)
 with coverage and mutants at the ECO level in CI, `make eco-part` routed on the
 signed-off partition, `make eco-tile`, `make handoff` with its pin-order and
 outline compare (seen failing on 7 bad cases, in CI), and the integration
@@ -81,6 +106,9 @@ level judged, in 5 h 44 min (under the six hours that the closure plan allows),
 and release 1.0.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
+
+- The repairs' tile-level runs listed at the top of this section, and the
+  1.2 GHz grade's layout with the mended units (its runs below predate them).
 
 - Tile DRC, M4.W.3 (`tool:` rows for `xcor_tile` and `xcor_tile_eco`):
   1,924 markers on the partition grid's V4 pads over the banks' M4 supply
@@ -155,7 +183,8 @@ dark grey, the band's cells by module, and the tile's own signal routes on M4
 to M7 without supply wires. `runs/xcor_part_1200.png` is the grade's partition
 (run p12-2) with its M5 and M6 routes.
 
-Open for release 1.1: the grade's whole run from an empty build folder
+The grade shares the mended top units, so its layout must be made again
+from them. Open for release 1.1: the grade's whole run from an empty build folder
 (`make signoff-1200 SIGNOFF_FLAGS=--record`), its wall time and peak memory,
 and the tile's first full sign-off and record row; one `make signoff` of
 release 1.0 at the release commit, since this machine holds none of release
@@ -167,7 +196,8 @@ gives the grade's timing, budgets and drops from the stage-by-stage runs.
 
 The targets are the specification's (`signoff/*.limits.toml` and the plan).
 The table gives the measured figure and the run it comes from, all runs of the
-release run at commit `8134e73`. Figures that rest on the SRAMs' typical-only
+release run at commit `8134e73`, before the repairs at the top of this file;
+the repaired partition (part-15) gives the same partition figures. Figures that rest on the SRAMs' typical-only
 views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -207,7 +237,8 @@ Other targets: `make synth-part`, `make place-part`, `make route-part`,
 `make repair-part`, `make abstract-part`, `make synth-tile`, `make place-tile`,
 `make route-tile`, `make vt-swap-tile`, `make repair-tile`, `make flat-timing`,
 `make own-checks`, `make unit-paths-part`, `make eco-sources`, `make eco-part`,
-`make eco-tile`, `make handoff` and `make signoff`. `make signoff` builds
+`make eco-tile`, `make eco-own-checks`, `make reset-sweep`, `make handoff`
+and `make signoff`. `make signoff` builds
 both levels from the sources and runs the sign-off and every own check, the
 partition's sign-off and the late ECO beside the tile's build and the ECO
 tile's sign-off after the tile's, and writes its wall time and peak memory
