@@ -110,3 +110,9 @@ run on these databases. Until they do, release 1.0's figures (record
 ``signoff_run5.rst``) are those of the previous sources, and the repaired tile
 is not signed off at any level above the partition. The 1.2 GHz grade's layout
 has not been rebuilt with the mended units either.
+
+CI (``.ci/run`` from a clean clone with an empty ``HOME``) passed on the sources
+of commit ``50bbf6f`` beside the tile's route, in about 38 minutes. Its mutant
+draws leave the release tile's survivor 3 alone and the grade's tile survivors
+3, 7, 14 and 32, as the plan lists them; the take mutant that the grade's draw
+had left alive before the stricter check of ``boundary_races`` is caught.
