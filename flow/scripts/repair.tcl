@@ -81,6 +81,116 @@ if {[info exists ::env(REPAIR_HOLD_MARGIN)] && $::env(REPAIR_HOLD_MARGIN) ne ""}
     puts [format "repair: worst hold slack %.1f ps against a margin of %s ps" $worst_hold $::env(REPAIR_HOLD_MARGIN)]
 }
 
+# Hold by threshold swap (REPAIR_HOLD_SWAP set). Before any buffer
+# goes in, the data-path cells of each path short of the margin take
+# the slower flavours of their own cell (SL, then L, then R), from
+# the endpoint back to the launching flop, while the level's worst
+# setup slack stays where it was. The flavours share footprint and pins, so the wires stay as
+# routed. In run tile-13 the buffer that the repair put in front of
+# u_dump_ram1's write data sent the router over the whole tile, and
+# 199 spacing violations between the clock nets' non-default wires
+# and the rails stood through 64 passes.
+# A swap must not take any input pin of the cell below the margin,
+# or lower it where it already was: a flop's own data and scan pins
+# are endpoints of other paths.
+proc input_hold {inst} {
+    set slacks {}
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+            dict set slacks [get_full_name $pin] $slack
+        }
+    }
+    return $slacks
+}
+proc inputs_held {before after margin} {
+    dict for {pin slack} $after {
+        set was [expr {[dict exists $before $pin] ? [dict get $before $pin] : $slack}]
+        if {$slack < min($was, $margin)} { return 0 }
+    }
+    return 1
+}
+set swapped {}
+if {$hold_short && [info exists ::env(REPAIR_HOLD_SWAP)] && $::env(REPAIR_HOLD_SWAP) ne ""} {
+    set margin $::env(REPAIR_HOLD_MARGIN)
+    set setup_floor [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set slower {SL L R}
+    set tried [dict create]
+    for {set round 0} {$round < 20} {incr round} {
+        set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max [expr {$margin - 1e-3}]]
+        if {![llength $ends]} break
+        # Each path as its endpoint and the cells from there back,
+        # taken before any swap changes the timing graph. Cells are
+        # kept as objects: names with brackets are patterns to
+        # get_cells and get_pins.
+        set work {}
+        foreach end $ends {
+            set cells {}
+            foreach point [lreverse [get_property $end points]] {
+                set inst [[get_property $point pin] instance]
+                if {$inst eq "NULL" || $inst eq ""} continue
+                lappend cells $inst
+            }
+            lappend work [list [get_property $end endpoint] $cells]
+        }
+        set progress 0
+        foreach item $work {
+            lassign $item end_pin cells
+            foreach inst $cells {
+                if {[get_property $end_pin slack_min] >= $margin} break
+                set inst_name [get_full_name $inst]
+                if {[dict exists $tried $inst_name]} continue
+                set dbinst [sta::sta_to_db_inst $inst]
+                if {$dbinst eq "NULL" || $dbinst eq ""} continue
+                set master [$dbinst getMaster]
+                if {[$master getType] ne "CORE"} continue
+                if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem vt]} continue
+                set at [lsearch -exact $slower $vt]
+                if {$at < 0 || $at == [llength $slower] - 1} continue
+                dict set tried $inst_name 1
+                set from [$master getName]
+                set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+                set inputs_before [input_hold $inst]
+                set chosen $from
+                foreach flavour [lrange $slower [expr {$at + 1}] end] {
+                    set candidate [$db findMaster ${stem}${flavour}]
+                    if {$candidate eq "NULL"} break
+                    $dbinst swapMaster $candidate
+                    set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+                    set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+                    if {$setup_now < $setup_floor || $hold_now < $hold_before
+                        || ![inputs_held $inputs_before [input_hold $inst] $margin]} {
+                        $dbinst swapMaster [$db findMaster $chosen]
+                        break
+                    }
+                    set chosen ${stem}${flavour}
+                }
+                if {$chosen ne $from} {
+                    lappend swapped $inst_name
+                    incr progress
+                    puts [format "repair: %s %s -> %s, worst hold %.1f ps" $inst_name $from $chosen \
+                        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+                }
+            }
+        }
+        if {!$progress} break
+    }
+    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_short [expr {$worst_hold < $margin}]
+    puts [format "repair: %d cells swapped to slower flavours, worst hold %.1f ps, worst setup %.1f ps" \
+        [llength $swapped] $worst_hold [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# Swaps alone: written as they are, with no router run, and the
+# flow's final report and GDS follow.
+if {![dict size $violators] && !$hold_short && [llength $swapped]} {
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    puts "repair: written $::env(RESULTS_DIR)/6_1_fill.odb"
+    exit
+}
+
 # Nothing to mend: the routed database and its final views stand,
 # and flow.mk skips the final report and GDS.
 if {![dict size $violators] && !$hold_short} {

@@ -127,6 +127,14 @@ export SLEW_MARGIN      = 30
 # repair takes its endpoints from the flow's routed timing at 2 ps.
 export REPAIR_HOLD_MARGIN = 2
 
+# The tile's hold is repaired by threshold swap first
+# (flow/scripts/repair.tcl), so that a few endpoints need no router:
+# a detailed route after an inserted buffer goes over the whole tile,
+# and in run tile-13 it left 199 spacing violations between the clock
+# nets' non-default wires and the rails. Buffers follow only where
+# the swaps fall short.
+export REPAIR_HOLD_SWAP = 1
+
 # ==================================================================
 # Routing
 # ==================================================================
