@@ -13,6 +13,7 @@ MODEL_DIR    = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell
 MACRO_MODELS = ["sim/fakeram7_128x64.sv", "sim/fakeregfile_128x64.sv"]
 CELL         = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 PHYSICAL     = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SEQUENTIAL   = re.compile(r"^(DFF|SDF)")
 
 # Flop outputs get 20 ps in the wrappers. The kit models have no
 # delays, and a flop behind a clock gate or clock buffer would
@@ -52,10 +53,39 @@ def used_cells(netlists):
     return used
 
 
-def write_wrappers(netlists, path):
+def simulation_sources(netlists, work):
+    """The kit's model files and the wrappers for the netlists. An RVT
+    flop that the netlists use (the tile's post-route hold repair
+    swaps flops to RVT) is renamed <cell>_kit in a copy of its model
+    file in work, so that its wrapper can take the cell's own name and
+    give it the same clock-to-output delay as every other flop."""
+    rvt_flops = set()
+    for cell in used_cells(netlists):
+        base, threshold = CELL.match(cell).groups()
+        if threshold == "R" and SEQUENTIAL.match(base):
+            rvt_flops.add(cell)
+    files = []
+    for path in model_files():
+        with open(path) as text:
+            source = text.read()
+        hits = [cell for cell in sorted(rvt_flops) if re.search(rf"^module\s+{cell}\s*\(", source, re.M)]
+        if not hits:
+            files.append(path)
+            continue
+        for cell in hits:
+            source = re.sub(rf"^(module\s+){cell}(\s*\()", rf"\g<1>{cell}_kit\g<2>", source, flags=re.M)
+        copy = os.path.join(work, os.path.basename(path))
+        with open(copy, "w") as text:
+            text.write(source)
+        files.append(copy)
+    return files + [write_wrappers(netlists, os.path.join(work, "cell_wrappers.v"), renamed=rvt_flops)]
+
+
+def write_wrappers(netlists, path, renamed=()):
     """Modules for the low and super-low threshold cells that the
     netlists use, each around the RVT model of the same cell, and
-    empty ones for cells that have no model."""
+    empty ones for cells that have no model. An RVT flop named in
+    renamed is wrapped around its renamed model <cell>_kit."""
     modules = kit_modules()
     lines = ["`timescale 1ns/10ps", ""]
     missing = []
@@ -69,14 +99,17 @@ def write_wrappers(netlists, path):
         if model not in modules:
             missing.append(cell)
             continue
-        sequential = re.match(r"^(DFF|SDF)", base)
-        if threshold == "R":
-            # An RVT flop binds to the kit model itself, which has no
-            # clock-to-output delay to wrap.
-            if sequential:
-                missing.append(f"{cell} (RVT flop, no delayed wrapper)")
+        sequential = SEQUENTIAL.match(base)
+        if threshold == "R" and not sequential:
+            continue
+        if threshold == "R" and cell not in renamed:
+            # An RVT flop bound to the kit model itself would have no
+            # clock-to-output delay.
+            missing.append(f"{cell} (RVT flop, no delayed wrapper)")
             continue
         ports = modules[model]
+        if model in renamed:
+            model = f"{model}_kit"
         lines.append(f"module {cell} ({', '.join(port for port, _ in ports)});")
         for port, direction in ports:
             lines.append(f"  {direction} {port};")

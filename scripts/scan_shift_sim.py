@@ -160,8 +160,7 @@ def simulate(job, trace, expected, margin, timeout):
     clocks = [port for port, _, _ in trace["ports"] if port in ("clk", "hclk")]
     bench = os.path.join(work, "scan_shift_tb.v")
     testbench(bench, trace, cycles, clocks)
-    wrappers = cell_models.write_wrappers(netlists, os.path.join(work, "cell_wrappers.v"))
-    sources = cell_models.model_files() + [wrappers] + cell_models.MACRO_MODELS + netlists + [bench]
+    sources = cell_models.simulation_sources(netlists, work) + cell_models.MACRO_MODELS + netlists + [bench]
 
     started = time.time()
     output = cell_models.compile_and_run(sources, work, "scan_shift_tb", timeout)

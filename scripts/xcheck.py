@@ -149,8 +149,7 @@ def check_level(report, level, netlists, cycles, timeout):
             raise RuntimeError(f"xcor_{level} has no port {name}")
     bench = os.path.join(work, "xcheck_tb.v")
     testbench(bench, level, ports, cycles)
-    wrappers = cell_models.write_wrappers(netlists, os.path.join(work, "cell_wrappers.v"))
-    sources = cell_models.model_files() + [wrappers] + cell_models.MACRO_MODELS + netlists + [bench]
+    sources = cell_models.simulation_sources(netlists, work) + cell_models.MACRO_MODELS + netlists + [bench]
     started = time.time()
     output = cell_models.compile_and_run(sources, work, "xcheck_tb", timeout)
     unknown = [line for line in output.splitlines() if line.startswith("UNKNOWN")]
