@@ -253,7 +253,8 @@ ECO_OWN_OUT = build/checks/eco
 eco-own-checks:
 	$(MAKE) -j1 own-checks OWN_OUT=$(ECO_OWN_OUT) OWN_PINS_OUT=$(ECO_OWN_OUT)/pins \
 	    OWN_PART_RESULTS=$(ECO_PART_RESULTS) OWN_TILE_RESULTS=$(ECO_TILE_RESULTS) \
-	    OWN_PART_NETLIST=$(ECO_SYNTH_NETLIST) OWN_MARKERS=$(SIGNOFF_OUT)/xcor_tile_eco/drc/violations.txt
+	    OWN_PART_NETLIST=$(ECO_SYNTH_NETLIST) OWN_MARKERS=$(SIGNOFF_OUT)/xcor_tile_eco/drc/violations.txt \
+	    OWN_PIN_STAGE=6_final
 
 # Both sign-off runs and the project's own checks on levels already
 # built.

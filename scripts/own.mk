@@ -30,6 +30,9 @@ OWN_PART_V       ?= $(OWN_PART_RESULTS)/6_final.v
 OWN_PART_NETLIST ?= $(OWN_PART_RESULTS)/1_2_yosys.v
 OWN_TILE_V       ?= $(OWN_TILE_RESULTS)/6_final.v
 OWN_MARKERS      ?= build/signoff/xcor_tile/drc/violations.txt
+# The pin order is read from the placed databases, where the pins were
+# fixed; the ECO build has only routed ones and reads those.
+OWN_PIN_STAGE    ?= 3_place
 OWN_PY            = openroad -threads 4 -python -no_splash -exit
 
 OWN_CHECKS = floorplan-part floorplan-tile corner-turn scan-shift xcheck slvt pin-order bank-pads
@@ -81,7 +84,7 @@ own-slvt:
 
 own-pin-order:
 	@mkdir -p $(OWN_OUT)
-	$(OWN_PY) scripts/pin_order.py --level both --out $(OWN_PINS_OUT) \
+	$(OWN_PY) scripts/pin_order.py --level both --out $(OWN_PINS_OUT) --stage $(OWN_PIN_STAGE) \
 	    --part-results $(OWN_PART_RESULTS) --tile-results $(OWN_TILE_RESULTS) > $(OWN_OUT)/pin-order.log 2>&1; \
 	status=$$?; cat $(OWN_OUT)/pin-order.log; exit $$status
 
