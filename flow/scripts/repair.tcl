@@ -74,6 +74,64 @@ proc family_of {master_name} {
 
 set violators [slew_violators]
 puts "repair: [dict size $violators] pins over their slew limit"
+
+# Clock buffers taken to a faster flavour (REPAIR_CLOCK_EARLIER, a
+# list of clock buffer instances), so that their registers capture
+# earlier. This is for hold misses that only flat timing sees, where
+# the tile's paths start inside a partition view; the level's config
+# names each buffer with its reason. A swap stands only while the
+# level's worst setup slack stays met and no endpoint falls below the
+# hold margin that was above it; endpoints already below are left to
+# the hold repair that follows.
+proc hold_short_ends {margin} {
+    set ends [dict create]
+    foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                     -slack_max [expr {$margin - 1e-3}]] {
+        dict set ends [get_full_name [get_property $end endpoint]] 1
+    }
+    return $ends
+}
+set clock_swapped {}
+if {[info exists ::env(REPAIR_CLOCK_EARLIER)] && $::env(REPAIR_CLOCK_EARLIER) ne ""} {
+    set faster {R L SL}
+    foreach name $::env(REPAIR_CLOCK_EARLIER) {
+        set dbinst [$block findInst $name]
+        if {$dbinst eq "NULL"} {
+            error "repair: REPAIR_CLOCK_EARLIER names $name, which is not in the database"
+        }
+        set from [[$dbinst getMaster] getName]
+        if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $from -> stem vt] || [lsearch -exact $faster $vt] < 0} {
+            error "repair: $name ($from) has no faster flavour"
+        }
+        set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set short_before [hold_short_ends $::env(REPAIR_HOLD_MARGIN)]
+        set chosen $from
+        foreach flavour [lrange $faster [expr {[lsearch -exact $faster $vt] + 1}] end] {
+            set candidate [$db findMaster ${stem}${flavour}]
+            if {$candidate eq "NULL"} break
+            $dbinst swapMaster $candidate
+            set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+            set new_short 0
+            foreach end [dict keys [hold_short_ends $::env(REPAIR_HOLD_MARGIN)]] {
+                if {![dict exists $short_before $end]} { incr new_short }
+            }
+            if {$setup_now < 0 || $new_short} {
+                $dbinst swapMaster [$db findMaster $chosen]
+                break
+            }
+            set chosen ${stem}${flavour}
+        }
+        if {$chosen eq $from} {
+            puts "repair: clock buffer $name ($from) left as it is, a faster flavour breaks setup or the hold margin"
+            continue
+        }
+        lappend clock_swapped $name
+        puts [format "repair: clock buffer %s %s -> %s, worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps" \
+            $name $from $chosen $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+            $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    }
+}
 set hold_short 0
 if {[info exists ::env(REPAIR_HOLD_MARGIN)] && $::env(REPAIR_HOLD_MARGIN) ne ""} {
     set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -184,7 +242,7 @@ if {$hold_short && [info exists ::env(REPAIR_HOLD_SWAP)] && $::env(REPAIR_HOLD_S
 
 # Swaps alone: written as they are, with no router run, and the
 # flow's final report and GDS follow.
-if {![dict size $violators] && !$hold_short && [llength $swapped]} {
+if {![dict size $violators] && !$hold_short && ([llength $swapped] || [llength $clock_swapped])} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     puts "repair: written $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -135,6 +135,19 @@ export REPAIR_HOLD_MARGIN = 2
 # the swaps fall short.
 export REPAIR_HOLD_SWAP = 1
 
+# Two corner-turn station-1 registers capture earlier: flat timing
+# across runs tile-13 and part-15 read hold from the partitions'
+# ct_out at -2.0 ps (FF) into u_corner_turn/station1_p1_s3[6] and at
+# -1.3 ps (FF) and -0.3 ps (SS) into station1_p3_s2[5], where the
+# tile's own timing against the partition views read +13.8 and
+# +9.2 ps: the views' earliest clock-to-ct_out arcs are 15 to 17 ps
+# later than the flat paths. Each register has no tile cell that can
+# be slowed, so the leaf buffers that clock them take the SLVT flavour
+# (3.8 and 4.2 ps earlier at FF); the leaf of station1_p3_s2[5] also
+# clocks u_int_timing/dump_req[3], whose setup slack at SS falls from
+# +51.7 to +41.0 ps.
+export REPAIR_CLOCK_EARLIER = clkbuf_leaf_16_clk_regs clkbuf_leaf_9_clk_regs
+
 # ==================================================================
 # Routing
 # ==================================================================

@@ -22,3 +22,11 @@ export FLOW_SDC         = $(SDC_FILE)
 # The grid is strengthened on the same layers and feed points
 # (flow/xcor_tile_1200/pdn.tcl).
 export PDN_TCL          = flow/xcor_tile_1200/pdn.tcl
+
+# ==================================================================
+# Post-route repair
+# ==================================================================
+
+# The clock buffers that release 1.0's tile takes to a faster flavour
+# are named for its own tree; the grade's tree has its own.
+export REPAIR_CLOCK_EARLIER =
