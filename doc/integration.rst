@@ -14,17 +14,17 @@ partition stays on M1 to M6. The core clock ``clk`` runs at 1.1 GHz and the
 fabric clock ``hclk`` at 500 MHz. The ports, registers and protocols are those
 of Lyndon-XCOR Correlator Tile: Interface, sections I-1 to I-6.
 
-The figures of this note come from the release 1.0 run, one ``make
-signoff`` at commit ``8134e73`` (record ``runs/signoff_run5.rst``). The
-partition is signed off (SIGNOFF PASS, run part-14), and so is the partition
-with the late ECO (SIGNOFF PASS xcor_part_eco, run eco-8). The tile (run
-tile-12) passes every sign-off check but DRC rule M4.W.3, which stands open as
-a ``tool:`` row (the README's status says why), so it reads SIGNOFF OPEN and
-is not signed off; flat timing across both levels passes (run flat-16). The
-ECO build's tile (run eco-9) passes every check but DRC M4.W.3, the same
-``tool:`` row; its ``[frozen]`` check passes with the released tile's DEF as
-its start (section 11), and flat timing across the ECO build passes (run
-flat-17).
+The figures of this note come from the runs of release 1.0 laid out again
+with the repairs made after it (record ``runs/repairs.rst``), made stage by
+stage at the layout inputs of commit ``e7d3c51``. The partition is signed
+off (SIGNOFF PASS, run part-15), and so is the partition with the late ECO
+(SIGNOFF PASS xcor_part_eco, run eco-10). The tile (run tile-14) passes every
+sign-off check but DRC rule M4.W.3, which stands open as a ``tool:`` row (the
+README's status says why), so it reads SIGNOFF OPEN and is not signed off;
+flat timing across both levels passes (run flat-19). The ECO build's tile
+(run eco-11) passes every check but DRC M4.W.3, the same ``tool:`` row; its
+``[frozen]`` check passes with the released tile's DEF as its start (section
+11), and flat timing across the ECO build passes (run flat-20).
 
 2 Views
 =======
@@ -218,30 +218,34 @@ session then judges these items:
 - ``top_to_partition``, ``partition_to_top`` and ``adc_to_partition``: the
   worst setup and hold slack of the paths across the boundary.
 
-The results below are those of run flat-16, across run tile-12 and run
-part-14 with both levels' sign-off parasitics, and of run flat-17, across run
-tile-12 with the ECO partition of run eco-8 (record ``runs/signoff_run5.rst``).
+The results below are those of run flat-19, across run tile-14 and run
+part-15 with both levels' sign-off parasitics, and of run flat-20, across run
+tile-14 with the ECO partition of run eco-10 (record ``runs/repairs.rst``).
 
-=============================  ====================================  ===========================  =====================
-Item                           Requirement                           Run flat-16                  Run flat-17 (ECO)
-=============================  ====================================  ===========================  =====================
-Port budgets, SS               inside share within the budget        64 of 64 met                 64 of 64 met
-Largest inside share, SS       at most the budget, 364 ps            297.6 ps (u_part1 scan_out)  297.4 ps
-Hold budgets, FF and SS        earliest arrival at least the budget  36 of 36 met                 36 of 36 met
-Setup, SS, whole tile          slack at least 0                      +42.4 ps                     +41.9 ps
-Hold, FF, whole tile           slack at least 0                      +7.1 ps                      +7.8 ps
-Setup across the boundary, SS  slack at least 0                      +89.1 ps (ADC lane)          not recorded
-Hold across the boundary, FF   slack at least 0                      +7.1 ps (u_part1 out)        +7.8 ps (partition to top)
-=============================  ====================================  ===========================  =====================
+=============================  ====================================  ==============================  =====================
+Item                           Requirement                           Run flat-19                     Run flat-20 (ECO)
+=============================  ====================================  ==============================  =====================
+Port budgets, SS               inside share within the budget        64 of 64 met                    64 of 64 met
+Largest inside share, SS       at most the budget, 364 ps            303.4 ps (u_part1 scan_out)     303.1 ps
+Hold budgets, FF and SS        earliest arrival at least the budget  36 of 36 met                    36 of 36 met
+Setup, SS, whole tile          slack at least 0                      +37.2 ps                        +35.8 ps
+Hold, whole tile               slack at least 0                      +1.0 ps (SS), +1.8 ps (FF)      +1.1 ps (SS), +1.9 ps (FF)
+Setup across the boundary, SS  slack at least 0                      +37.2 ps (u_part3 dump_valid)   +35.8 ps
+Hold across the boundary       slack at least 0                      +1.0 ps (SS, partition to top)  +1.1 ps (SS)
+=============================  ====================================  ==============================  =====================
 
-The release run's record keeps no figure for run flat-17's setup across the
-boundary, and its build was lost with the machine it ran on. Every session
-passes in both modes. The tile gives every partition input whose
-driver lies more than 50 um from its pin a ``BUFx4_ASAP7_75t_R`` beside the
-pin, as the partition's own runs assume; before that (run flat-11) u_part3's
-``cfg_threshold`` and ``sk_flag_valid`` read 366.3 and 380.7 ps inside, and
-now 239.6 and 233.3 ps. The tightest hold budget is u_part2's ``ct_in``, whose
-earliest arrival at FF is 19.4 ps against its 15 ps budget (run flat-16).
+Every session passes in both modes. The tightest hold paths run from a
+partition's ``ct_out`` into corner-turn station 1: the tile's own timing
+against the partition views reads the earliest arc out of a partition 15 to
+17 ps later than flat timing does, so only flat timing sees how little they
+keep, and the tile's post-route repair takes the leaf clock buffers of two of
+those registers to SLVT (run tile-14). The tile gives every partition input
+whose driver lies more than 50 um from its pin a ``BUFx4_ASAP7_75t_R`` beside
+the pin, as the partition's own runs assume; before that (run flat-11)
+u_part3's ``cfg_threshold`` and ``sk_flag_valid`` read 366.3 and 380.7 ps
+inside, and now 239.4 and 235.7 ps. The tightest hold budget is u_part2's
+``sk_flag``, whose earliest arrival at FF is 31.4 ps against its 25 ps budget
+(run flat-19).
 
 6 Pin Order
 ===========
@@ -316,13 +320,13 @@ below, the sum by ``make ir-sum``.
 ==========  =====  ======  ======  ================================
 Level       Limit  VDD     VSS     Run
 ==========  =====  ======  ======  ================================
-Partition   0.5%   0.41%   0.39%   part-14
-Tile        2.5%   2.40%   2.36%   tile-12
-Sum         3%     2.81%   2.75%   part-14 and tile-12
+Partition   0.5%   0.41%   0.39%   part-15
+Tile        2.5%   2.40%   2.36%   tile-14
+Sum         3%     2.81%   2.75%   part-15 and tile-14
 ==========  =====  ======  ======  ================================
 
 Sign-off's workload power at the typical corner is 231.1 mW for the whole tile
-(run tile-12), of which 226.7 mW is in its macros: the four partitions, as
+(run tile-14), of which 226.7 mW is in its macros: the four partitions, as
 their views give it, and the three dump register files.
 
 9 Estimated Figures
@@ -388,15 +392,17 @@ released side and compares the pin orders and outlines of the two.
 The ECO therefore changes the GDS of both levels and the partition's netlist,
 parasitics and timing views. The tile's database, and with it its netlist, LEF
 and pins, is that of the released build, and its Liberty views of the ECO side
-are written against the ECO partition's views. On run part-14's database the
+are written against the ECO partition's views. On run part-15's database the
 ECO added 73 cells and removed 8 (spare flops that take the new registers'
-names), moved and resized none and routed 380 nets again (run eco-8, SIGNOFF
-PASS xcor_part_eco: setup +44.1 ps, hold +7.6 ps). The ECO tile (run eco-9)
+names), moved and resized none and routed 383 nets again (run eco-10, SIGNOFF
+PASS xcor_part_eco: setup +44.1 ps, hold +7.5 ps). Each new register takes a
+spare scan flop, which joins the nearest chain ahead of a chained flop on
+its scan enable, so the ECO build is full scan. The ECO tile (run eco-11)
 keeps the released tile's database byte for byte. Its ``[frozen]`` table
 therefore starts from the released tile's DEF, written from that database:
 sign-off refuses a start that is the final layout's own file. With that
 start, sign-off's ``[frozen]`` check passes all six kept items (netlist,
-placement, clock tree, pins, pin order and outline) on run eco-9's tile.
+placement, clock tree, pins, pin order and outline) on run eco-11's tile.
 
 12 Speed Grade 1.2 GHz
 ======================

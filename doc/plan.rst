@@ -40,7 +40,7 @@ interface document (section numbers there are prefixed I-).
 Every unit is one module in one file. SRAMs, clock gates and synchronizers sit
 behind the wrappers listed last. The table gives each unit's cell count as the
 architecture plan estimates it and as synthesized with the hierarchy kept (Yosys
-statistics of runs part-8 and tile-5). A synthesized count is the module's own
+statistics of runs part-8 and tile-13). A synthesized count is the module's own
 cells, macros and wrapper instances aside, and a wrapper's count is per
 instance.
 
@@ -56,12 +56,12 @@ partition  ``xcor_lag_array``     delay lines, lag products, accumulators,      
 partition  ``xcor_power_sum``     x^2 and x^4 frame sums per input                 4,000     4,955
 partition  ``xcor_bank_ctrl``     fixed bank schedule, flush, commit, readout      2,000     9,195
 partition  ``xcor_commit``        frame-drop decision from the flags               300       1,276
-top        ``xcor_tile``          tile top, reset and port registers               --        28
+top        ``xcor_tile``          tile top, reset and port registers               --        32
 top        ``xcor_corner_turn``   16 paths of 8 bits, three stations each          1,000     768
-top        ``xcor_sk_decision``   SK test of 16 input-subband pairs per frame      5,000     9,428
-top        ``xcor_int_timing``    frame counter, strobe, frame and dump broadcast  500       1,372
+top        ``xcor_sk_decision``   SK test of 16 input-subband pairs per frame      5,000     9,252
+top        ``xcor_int_timing``    frame counter, strobe, frame and dump broadcast  500       1,712
 top        ``xcor_dump_buffer``   dump streams into the dump SRAMs, ownership      1,500     974
-top        ``xcor_ahb_slave``     AHB-Lite slave, registers, image window, irq     3,000     1,653
+top        ``xcor_ahb_slave``     AHB-Lite slave, registers, image window, irq     3,000     1,663
 both       ``xcor_sram_128x64``   wrapper of ``fakeram7_128x64`` (1RW)             macro     macro
 both       ``xcor_dpram_128x64``  wrapper of ``fakeregfile_128x64`` (1R1W)         macro     macro
 both       ``xcor_clock_gate``    integrated clock gate, test enable               small     1
@@ -79,8 +79,8 @@ counts, buffers and ties aside. The tile row counts four partitions and the top.
 Level      Estimate  Synthesized  Logic cells  Run
 =========  ========  ===========  ===========  ==============
 partition  27,000    49,582       45,753       part-8
-top        12,000    14,323       13,407       tile-5
-tile       120,000   212,651      196,419      part-8, tile-5
+top        12,000    14,491       13,586       tile-13
+tile       120,000   212,819      196,598      part-8, tile-13
 =========  ========  ===========  ===========  ==============
 
 Trial synthesis (run r01, before the RTL freeze) gave 45,757 logic cells per
@@ -824,7 +824,7 @@ the partition's behaviour only for inputs that the tile never gives it (frame
 starts off their 1,024-cycle period, a reset of one edge), and the bench drives
 the tile's ports alone, so they survive as unobservable from the tile. The bars
 allow for them: the partition catches 26 of 30 and 19 of 20 control mutants
-(run part-14), the tile 29 of 30 and 20 of 20 (run tile-12).
+(run part-15), the tile 29 of 30 and 20 of 20 (run tile-14).
 
 =====  =========  ==============================================================
 Level  Mutant     Why it survives

@@ -345,3 +345,20 @@ UNIT_PATHS ?= u_commit u_bank_ctrl
 
 unit-paths-part:
 	$(ORFS_PART) run RUN_SCRIPT=flow/scripts/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths UNIT_PATHS="$(UNIT_PATHS)"
+
+# ==================================================================
+# Layout picture
+# ==================================================================
+
+# Release 1.0's routed tile drawn from its database as the grade's
+# (flow/grade_1200.mk): partitions, memories, placed cells by module
+# and the tile's own signal routes on M4 to M7, without supply wires
+# (runs/xcor_tile_routed.png).
+.PHONY: pictures
+
+pictures:
+	mkdir -p build/pictures
+	openroad -python -no_splash -exit flow/scripts/placement_png.py $(TILE_RESULTS)/6_final.odb \
+	    build/pictures/xcor_tile.csv --wires
+	klayout -zz -r flow/scripts/placement_draw.py -rd csv=build/pictures/xcor_tile.csv \
+	    -rd png=runs/xcor_tile_routed.png -rd wires=M4,M5,M6,M7 -rd width=1000

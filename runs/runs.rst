@@ -69,7 +69,12 @@ f12-1   t12-1 and p12-2         flat timing      +17.0   0    +2.1     --       
 p12-3   xcor_part_1200, p12-1   sign-off (PASS)  +31.0   0    +9.3     0         0       8,704
 part-15 xcor_part, repairs      sign-off (PASS)  +44.6   0    +7.2     0         0       --
 eco-10  xcor_part_eco, part-15  sign-off (PASS)  +44.1   0    +7.5     0         0       --
-tile-13 xcor_tile, repairs      repair, partial  +51.7   0    -4.0     0         --      --
+tile-13 xcor_tile, repairs      sign-off, part   +51.7   0    +2.1     0         --      --
+flat-18 tile-13 and part-15     flat timing      +42.3   0    -2.0     --        --      --
+tile-14 xcor_tile, tile-13      sign-off (OPEN)  +41.0   0    +2.0     0         1,924   --
+flat-19 tile-14 and part-15     flat timing      +37.2   0    +1.0     --        --      --
+eco-11  xcor_tile_eco, tile-14  sign-off (OPEN)  +39.6   0    +2.0     0         1,924   --
+flat-20 tile-14 and eco-10      flat timing      +35.8   0    +1.1     --        --      --
 ======= ======================  ===============  ======  ===  =======  ========  ======  ======
 
 The records are ``r01_trial_synthesis.rst`` (r01), ``part_outline.rst``
@@ -164,7 +169,11 @@ it, SIGNOFF PASS with p12-2's record). These
 runs were made stage by stage in the grade's build folders; the grade's whole
 run from an empty build folder (``make signoff-1200``) is still to be made.
 
-``repairs.rst`` records runs part-15, eco-10 and tile-13: release 1.0 laid out
-again with the mended configuration handshake, discard check and ECO scan joins.
-The tile's flow figures in its row are the flow's own report before the
-post-route repair (setup) and the repair's start (hold); it is not yet judged.
+``repairs.rst`` records runs part-15 to flat-20: release 1.0 laid out again
+with the mended configuration handshake, discard check and ECO scan joins.
+Run tile-13 is the tile with the mended top units, its post-route hold
+repaired by threshold swaps after a buffer's reroute did not converge; its
+DRC was stopped when tile-14 replaced it. Run flat-18 failed hold across
+the corner turn, and run tile-14 is tile-13's routed database with two leaf
+clock buffers of the corner turn taken to SLVT. Hold at flat-19 is at SS,
+where it is least (+1.8 ps at FF).

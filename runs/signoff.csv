@@ -39,30 +39,30 @@ xcor_part_eco,synth_cells,48505
 xcor_part_eco,timed_endpoints,30962
 xcor_part_eco,wire_length_um,202012
 xcor_tile,bench_samples_per_cycle,16
-xcor_tile,cell_area_um2,2824.58
+xcor_tile,cell_area_um2,2897.7
 xcor_tile,core_area_um2,107990
 xcor_tile,die_area_um2,108471
 xcor_tile,excepted_endpoints,762
 xcor_tile,exceptions,14
-xcor_tile,hold_slack_ns,0.010656
+xcor_tile,hold_slack_ns,0.002038
 xcor_tile,max_delays_ns,0.909
 xcor_tile,period_ns,0.909
-xcor_tile,power_mw,231.101
-xcor_tile,setup_slack_ns,0.099588
-xcor_tile,synth_cells,14323
-xcor_tile,timed_endpoints,14851
-xcor_tile,wire_length_um,186452
+xcor_tile,power_mw,231.096
+xcor_tile,setup_slack_ns,0.041036
+xcor_tile,synth_cells,14491
+xcor_tile,timed_endpoints,15545
+xcor_tile,wire_length_um,183930
 xcor_tile_eco,bench_samples_per_cycle,16
-xcor_tile_eco,cell_area_um2,2824.58
+xcor_tile_eco,cell_area_um2,2897.7
 xcor_tile_eco,core_area_um2,107990
 xcor_tile_eco,die_area_um2,108471
 xcor_tile_eco,excepted_endpoints,762
 xcor_tile_eco,exceptions,14
-xcor_tile_eco,hold_slack_ns,0.010656
+xcor_tile_eco,hold_slack_ns,0.002038
 xcor_tile_eco,max_delays_ns,0.909
 xcor_tile_eco,period_ns,0.909
-xcor_tile_eco,power_mw,231.125
-xcor_tile_eco,setup_slack_ns,0.099576
-xcor_tile_eco,synth_cells,14323
-xcor_tile_eco,timed_endpoints,14851
-xcor_tile_eco,wire_length_um,186452
+xcor_tile_eco,power_mw,231.119
+xcor_tile_eco,setup_slack_ns,0.039557
+xcor_tile_eco,synth_cells,14491
+xcor_tile_eco,timed_endpoints,15545
+xcor_tile_eco,wire_length_um,183930

@@ -13,77 +13,87 @@ AHB-Lite slave on a 500 MHz fabric clock.
 
 ![Routed tile](runs/xcor_tile_routed.png)
 
-The routed tile of release 1.0 (389.664 x 278.37 um, run tile-12), drawn from
-its GDS by `flow/scripts/layout_png.py` with the top level's own wires only:
-M2 grey, M3 green, M4 orange, M6 red, M7 purple (the north-south M7 supply
-straps every 2.7 um dominate the picture). The four partitions stand along the
-south edge, the band of top logic with the three dump SRAMs above them, and
-the keep-out is the empty square at the north-east corner.
+The routed tile of release 1.0 with the repairs below (389.664 x 278.37 um,
+run tile-14), drawn from its database by `make pictures`: the four partitions
+in light grey along the south edge, the three dump register files in dark
+grey, the band's placed cells by module, and the tile's own signal routes on
+M4 to M7 without supply wires. The keep-out is the empty square at the
+north-east corner.
 
 ## Status
 
-Five repairs were made after release 1.0 and are being laid out again
-(record `runs/repairs.rst`). In the tile's top units, a configuration copy
+Release 1.0 is commit `8134e73`, judged at every level by one `make signoff`
+(record `runs/signoff_run5.rst`): the partitions SIGNOFF PASS, the two tiles
+SIGNOFF OPEN on the DRC `tool:` rows alone. Five faults were found after it
+and are mended (record `runs/repairs.rst`): in the tile's top units, a configuration copy
 that arrived in the last cycles before an integration boundary made the core
 skip a complete older copy, `CFG_PENDING` could clear while a copy still
 waited, and the dump buffer's discard assertion failed on a legal `hresetn`
-(commit `06e0c3b`). The late ECO's spare flops stayed off the scan chains, and
-most own checks never ran on the ECO build (commit `2e4879e`). The bench run
-`boundary_races` fails on each RTL fault of the previous sources and passes on
-the mended ones, and `make reset-sweep` passes at all 1,490 reset positions.
-The partition's RTL is unchanged. Runs of this machine at those sources:
+(commit `06e0c3b`); the late ECO's spare flops stayed off the scan chains,
+and most own checks never ran on the ECO build (commit `2e4879e`). The bench
+run `boundary_races` fails on each RTL fault of the previous sources and
+passes on the mended ones, and `make reset-sweep` passes at all 1,490 reset
+positions. Both levels and the ECO build were laid out again from the mended
+sources, stage by stage in this machine's build folders with signoff 1.6d,
+not in one `make signoff` run. The layout inputs are those of commit
+`e7d3c51`, and the own checks ran with the scripts of the commit that brings
+this text; the tile's post-route repair gained threshold swaps at `e7d3c51`
+(`runs/repairs.rst` sections 4 and 5). Every figure of this section and of
+the targets table comes from these runs:
 
-- `xcor_part` (run part-15): SIGNOFF PASS, figures equal to part-14's below.
-- `xcor_part_eco` (run eco-10): SIGNOFF PASS, setup +44.1 ps, hold +7.5 ps,
-  73 cells added, 8 removed; the floorplan check's chain item passes with the
-  eight new registers on chain 2, and fails on the previous ECO script's
-  database (8 scan flops on no chain).
-- `xcor_tile` with the mended units (run tile-13): routed, not yet judged.
-  Its sign-off and DRC, the ECO build's tile and its sign-off, flat timing,
-  the IR sums and the own checks of both builds (`make eco-own-checks` for
-  the ECO build) have not run yet, so the tile-level figures below are still
-  those of the previous sources, and the repaired tile is not signed off.
+- `xcor_part` (run part-15): SIGNOFF PASS. Setup +44.6 ps at SS, hold +7.2 ps
+  at FF, utilization 53.25%, IR 0.41%; the partition's RTL and flow are
+  unchanged, and its figures equal release 1.0's part-14.
+- `xcor_part_eco`, the late ECO on part-15 (run eco-10): SIGNOFF PASS. Setup
+  +44.1 ps, hold +7.5 ps, 73 cells added, 8 removed (spare flops renamed),
+  none moved or resized, 383 nets routed again. The eight new registers join
+  scan chain 2; the floorplan check's chain item passes there and fails on
+  the previous ECO script's database (8 scan flops on no chain).
+- `xcor_tile` (run tile-14): every check but DRC passes. Setup +41.0 ps at SS,
+  hold +2.0 ps at FF, IR 2.40%, clock skew 68.4 ps, power 231.1 mW.
+  DRC, judged in a run of its own, finds only the 1,924 M4.W.3 markers of the
+  `tool:` row in `signoff/pending`, all on the banks' M4 supply pins
+  (`make own-bank-pads`), so the tile reads SIGNOFF OPEN on that row alone.
+- The ECO build's tile (run eco-11: tile-14's database with eco-10 inside,
+  GDS streamed again): every check but DRC passes, `[frozen]`
+  included (netlist, placement, clock tree, pins, pin order and outline kept
+  from tile-14's DEF). Setup +39.6 ps, hold +2.0 ps.
+  Its DRC finds the same 1,924 M4.W.3 markers alone, every one on a bank's
+  supply pin, so it reads SIGNOFF OPEN on its `tool:` row.
+- Flat timing across tile-14 and part-15 (run flat-19) passes in both modes
+  at SS and FF: setup +37.2 ps, hold +1.0 ps (SS) and +1.8 ps (FF) on paths
+  from a partition's `ct_out` into corner-turn station 1, all 64 port budgets
+  (the largest inside share 303.4 of 364 ps) and all 36 hold budgets.
+  Across the ECO build (run flat-20): setup +35.8 ps, hold +1.1 ps (SS) and
+  +1.9 ps (FF), 64 of 64 and 36 of 36 budgets.
+- The project's own checks pass on both builds: floorplan of both levels
+  (scan chains included), corner turn, scan shift, four-state propagation,
+  SLVT share (16.6% partition, 10.9% tile), pin order, bank pads (1,924 of
+  1,924 markers on a bank pin) and the IR sum, 2.81% (VDD) and 2.75% (VSS)
+  against 3%, on both builds.
+- `make handoff-released`, `make handoff-eco` and `make handoff-compare` on
+  these builds wrote both builds' views, 25 files a side (GDS, LEF, Liberty
+  at three corners, netlists, SPEF at three corners, SDC by mode, the port
+  budgets and both pin orders), and the compare of the released and ECO
+  builds' pin orders and outlines passes. `make handoff` as a whole also
+  needs the 1.2 GHz grade's builds, whose folders are empty on this machine.
 
-Release 1.0 is commit `8134e73`: one `make signoff` from a clean clone of it
-with an empty build folder (record `runs/signoff_run5.rst`, 5 h 44 min, peak
-memory 38.9 of 48 GB) built both levels and the late ECO and judged every
-level. The design is not
-signed off as a whole: the tile and the ECO build's tile read SIGNOFF OPEN,
-with nothing open but the DRC M4.W.3 `tool:` rows in `signoff/pending`.
-Every other verdict of that run is a pass, and all figures below come from it.
-
-- `xcor_part` (run part-14): SIGNOFF PASS. Setup +44.6 ps at SS, hold +7.2 ps
-  at FF, utilization 53.25%, IR 0.41%.
-- `xcor_part_eco`, the late ECO on part-14's database (run eco-8): SIGNOFF
-  PASS. Setup +44.1 ps, hold +7.6 ps, 73 cells added, 8 removed (spare flops
-  renamed), none moved or resized, 380 nets routed again.
-- `xcor_tile` (run tile-12): SIGNOFF OPEN, every check passes but DRC M4.W.3
-  (1,924 markers, the `tool:` row; `make own-bank-pads` stands in and puts
-  every marker on a bank's M4 supply pin). Setup +99.6 ps at SS, hold
-  +10.7 ps at FF, IR 2.40%, clock skew 60.9 ps.
-- The ECO build's tile (run eco-9: tile-12's database with eco-8's partition
-  inside, GDS streamed again): SIGNOFF OPEN on the same DRC M4.W.3 `tool:` row
-  alone; its `[frozen]` check keeps all six items (netlist, placement, clock
-  tree, pins, pin order, outline) from the released tile's DEF.
-- Flat timing across tile-12 and part-14 (run flat-16) passes in both modes
-  at SS and FF: setup +42.4 ps, hold +7.1 ps, all 64 port budgets (the largest
-  inside share 297.6 of 364 ps) and all 36 hold budgets. Across the ECO build
-  (run flat-17): setup +41.9 ps, hold +7.8 ps, 64 of 64 and 36 of 36 budgets.
-- The project's own checks pass on the release build: floorplan of both
-  levels, corner turn, scan shift, four-state propagation, SLVT share, pin
-  order, bank pads, and the IR sum, 2.81% (VDD) and 2.75% (VSS) against 3%.
-  The ECO build's IR sum and bank pads pass as well.
-- `make handoff` on the release run's build (367 s) wrote both builds' views,
-  25 files a side (GDS, LEF, Liberty at three corners, netlists, SPEF at three
-  corners, SDC by mode, the port budgets and both pin orders), and its compare
-  of the released and ECO builds' pin orders and outlines passes.
+The first tile of these sources, run tile-13, failed flat timing (run
+flat-18) by 2.0 ps of hold at FF on two such `ct_out` paths, which the tile's
+own timing against the partition views read at +13.8 and +9.2 ps; its
+post-route repair had also shown that a hold buffer on the routed tile sends
+the router over the whole tile, where it left 199 spacing violations. Tile-14
+is tile-13's routed database repaired by threshold swaps alone: two leaf
+clock buffers of the corner turn to SLVT and three data-path cells to RVT,
+with no router run.
 
 RTL freeze: the RTL was frozen at commit `5ef3b54`, and the late change went
 through the ECO flow. The repairs of commit `06e0c3b` change the top units'
-RTL after the freeze and are laid out in a new run of both levels, since the
+RTL after the freeze and were laid out in a new run of both levels, since the
 tile's top logic gains a register set and a synchronizer, and the flag-window
-ECO is applied again on top of the new partition run. The outlines (partition 86.4 x 194.4 um, tile
-389.664 x 278.37 um) are in the locked limits as die-area goals.
+ECO was applied again on top of the new partition run. The outlines
+(partition 86.4 x 194.4 um, tile 389.664 x 278.37 um) are in the locked limits
+as die-area goals.
 
 Closed: the specification and review table, the full-size RTL (`LAGS` = 16),
 the bit-exact reference model, the self-checking bench (12 runs, every image
@@ -105,15 +115,34 @@ Closed by the release run: `make signoff` end to end at one commit with every
 level judged, in 5 h 44 min (under the six hours that the closure plan allows),
 and release 1.0.
 
+Closed by the repairs: the three top-unit faults mended and tested
+(`boundary_races`, `make reset-sweep`), the ECO build full scan, every own
+check run on the ECO build by `make signoff` (`make eco-own-checks`), and the
+repaired layout judged at every level as listed at the top of this section.
+
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The repairs' tile-level runs listed at the top of this section, and the
-  1.2 GHz grade's layout with the mended units (its runs below predate them).
-
+- One `make signoff` from a clean clone at the repaired sources (about six
+  hours): the repaired layout was built and judged stage by stage, so its
+  figures are not yet those of one whole run. The 1.2 GHz grade's layout has
+  not been made again with the mended top units; its runs below predate them.
+- The tile's timing against the partition views reads the earliest paths out
+  of a partition 15 to 17 ps later than flat timing does (`runs/repairs.rst`
+  section 5), so the tile's flow does not see those hold misses; only flat
+  timing does, and flat hold across the corner turn is met by 1.0 ps (SS) and
+  1.8 ps (FF). A hold buffer on the routed tile is not usable either: the
+  post-route repair's detailed route of run tile-13 ended with 199 spacing
+  violations between non-default-rule clock wires and the rails, for a cause
+  in the router not yet found. The tile's post-route hold repair therefore
+  relies on threshold swaps, and the two leaf clock buffers that it takes to
+  SLVT are named in the tile's configuration for this tree: a tile built with
+  another tree needs the list found again from flat timing (the repair stops
+  on a name that is not in the database).
 - Tile DRC, M4.W.3 (`tool:` rows for `xcor_tile` and `xcor_tile_eco`):
   1,924 markers on the partition grid's V4 pads over the banks' M4 supply
-  pins, tried with the banks' kit LEF, again on signoff 1.6d, and again in the
-  release run (tile-12 and eco-9); `make own-bank-pads` stands in. Until
+  pins, tried with the banks' kit LEF, again on signoff 1.6d, in the release
+  run (tile-12 and eco-9) and on the repaired tile (tile-14 and eco-11);
+  `make own-bank-pads` stands in. Until
   the command reads these pads as drawn, the tile is SIGNOFF OPEN and not
   SIGNOFF PASS.
 - Six surviving mutants (partition 0, 13, 16, 18, 90; tile 3), listed with
@@ -195,28 +224,28 @@ gives the grade's timing, budgets and drops from the stage-by-stage runs.
 ## Targets and results
 
 The targets are the specification's (`signoff/*.limits.toml` and the plan).
-The table gives the measured figure and the run it comes from, all runs of the
-release run at commit `8134e73`, before the repairs at the top of this file;
-the repaired partition (part-15) gives the same partition figures. Figures that rest on the SRAMs' typical-only
-views are estimates.
+The table gives the measured figure and the run it comes from: runs part-15,
+eco-10, tile-14, eco-11 and flat-19 at the layout inputs of commit `e7d3c51`,
+after the repairs at the top of this file. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +7.2 ps hold (FF); tile +99.6 ps setup, +10.7 ps hold (FF); flat +42.4 ps setup, +7.1 ps hold (FF) | part-14, tile-12, flat-16 |
-| Fabric clock | 2.0 ns | met; the tile's worst setup slack on hclk endpoints is +490.5 ps at SS (`ahb_hrdata[4]`) | tile-12 |
-| Samples per cycle without stall | 16 | 16.00 | bench `workload`, part-14 |
-| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% / 100%, ECO level 86.7% / 95.0% | part-14, tile-12, eco-8 |
-| Coverage of lines and branches | 90% | partition 99.35% / 97.31%, tile 99.59% / 98.32%, ECO level 99.35% / 97.31% | part-14, tile-12, eco-8 |
-| SLVT share of cells | at most 25% | 16.6% partition, 19.0% tile, routed | part-14, tile-12 |
-| Partition utilization, routed | 54% | 53.25% | part-14 |
-| Channels between partitions | at most 12 um | 10.08 um | tile-12 |
-| Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-12 |
-| Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-12 |
-| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-14, tile-12 |
-| Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-12 |
-| Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-12 |
-| Partition budgets in flat timing | met | 64 of 64 met (largest inside share 297.6 of 364 ps); hold budgets 36 of 36 | flat-16 |
-| Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,924 placed), and 13,407 top, 1.1 times | part-14, tile-12 |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 909 ps | partition +44.6 ps setup, +7.2 ps hold (FF); tile +41.0 ps setup, +2.0 ps hold (FF); flat +37.2 ps setup, +1.0 ps hold (SS) and +1.8 ps (FF) | part-15, tile-14, flat-19 |
+| Fabric clock | 2.0 ns | met; the tile's worst setup slack on hclk endpoints is +446.4 ps at SS (`ahb_hrdata[8]`) | tile-14 |
+| Samples per cycle without stall | 16 | 16.00 | bench `workload`, part-15 |
+| Mutants caught (all / control) | 85% / 70% | partition 86.7% / 95.0%, tile 96.7% / 100%, ECO level 86.7% / 95.0% | part-15, tile-14, eco-10 |
+| Coverage of lines and branches | 90% | partition 99.35% / 97.31%, tile 99.60% / 98.31%, ECO level 99.35% / 97.31% | part-15, tile-14, eco-10 |
+| SLVT share of cells | at most 25% | 16.6% partition, 10.9% tile, routed | part-15, tile-14 |
+| Partition utilization, routed | 54% | 53.25% | part-15 |
+| Channels between partitions | at most 12 um | 10.08 um | tile-14 |
+| Tile aspect | 1.4:1 | 1.3998:1 (389.664 x 278.37 um) | tile-14 |
+| Keep-out 20 x 20 um, no cells or wires below M8 | none | none | tile-14 |
+| Static IR drop per rail | 0.5% partition, 2.5% tile, 3% sum | 0.41%, 2.40%, 2.81% (VDD); 0.39%, 2.36%, 2.75% (VSS) | part-15, tile-14 |
+| Corner turn, register to register | at most 5 cycles, equal on all 16 paths | 4 cycles on every path and bit | tile-14 |
+| Flags to all four partitions | same cycle, at most 64 cycles | one load condition, 48 cycles | tile-14 |
+| Partition budgets in flat timing | met | 64 of 64 met (largest inside share 303.4 of 364 ps); hold budgets 36 of 36 | flat-19 |
+| Cells, buffers and ties aside, against the requirements' estimate of 27,000 per partition and 12,000 top | at most 81,000 per partition, 36,000 top | 45,753 per partition, 1.7 times the estimate (50,924 placed), and 13,586 top, 1.1 times | part-15, tile-14 |
 
 The cell limit is the `signoff` command's ceiling of 1.5 times the size basis
 in the limits, which for the partition is the 54,000 cells of the `cells` key
@@ -237,8 +266,8 @@ Other targets: `make synth-part`, `make place-part`, `make route-part`,
 `make repair-part`, `make abstract-part`, `make synth-tile`, `make place-tile`,
 `make route-tile`, `make vt-swap-tile`, `make repair-tile`, `make flat-timing`,
 `make own-checks`, `make unit-paths-part`, `make eco-sources`, `make eco-part`,
-`make eco-tile`, `make eco-own-checks`, `make reset-sweep`, `make handoff`
-and `make signoff`. `make signoff` builds
+`make eco-tile`, `make eco-own-checks`, `make reset-sweep`, `make pictures`,
+`make handoff` and `make signoff`. `make signoff` builds
 both levels from the sources and runs the sign-off and every own check, the
 partition's sign-off and the late ECO beside the tile's build and the ECO
 tile's sign-off after the tile's, and writes its wall time and peak memory
